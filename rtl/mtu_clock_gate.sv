@@ -1,0 +1,20 @@
+// =============================================================================
+// mtu_clock_gate.sv
+// Integrated clock gate cell wrapper
+// =============================================================================
+
+module mtu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,188 @@
+// =============================================================================
+// mtu_bundle_queue.sv
+// Bundle slots, returned tags and head register
+// =============================================================================
+
+module mtu_bundle_queue
+  import mtu_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // Allocation at E1
+  input  logic                      alloc,
+  input  trace_slot_t [3:0]         alloc_slot,
+  // verilator lint_off UNUSEDSIGNAL
+  input  plan_t                     alloc_plan,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [4:0]                alloc_sq_start,
+  output logic [3:0]                tail,
+  output logic [3:0]                free,
+
+  // Lane results at E4
+  // verilator lint_off UNUSEDSIGNAL
+  input  lanes_t                    lane3,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [3:0][1:0]           fwd_valid,
+  input  logic [3:0][1:0][4:0]      fwd_ptr,
+
+  // Bank responses at E7
+  input  logic [BANKS-1:0]          rsp_valid,
+  input  logic [BANKS-1:0]          rsp_store_done,
+  input  logic [BANKS-1:0][5:0]     rsp_id,
+  input  logic [BANKS-1:0][31:0]    rsp_tag,
+  input  logic [BANKS-1:0]          rsp_error,
+
+  // Head
+  input  logic                      commit,
+  output logic                      next_valid,
+  output bundle_t                   next_bundle,
+  output logic                      head_valid,
+  output bundle_t                   head_bundle,
+
+  output logic                      empty
+);
+
+  bundle_t [SLOTS-1:0] slot_q;
+  logic    [3:0]       head;
+  logic    [3:0]       count;
+
+  assign free  = 4'(SLOTS) - count;
+  assign empty = count == 4'd0;
+
+  // ---------------------------------------------------------------------------
+  // Pointers
+  // ---------------------------------------------------------------------------
+  function automatic logic [3:0] slot_after(input logic [3:0] slot);
+    return (slot == 4'(SLOTS - 1)) ? 4'd0 : slot + 4'd1;
+  endfunction
+
+  logic [3:0] head_next;
+  logic [3:0] count_next;
+
+  assign head_next  = commit ? slot_after(head) : head;
+  assign count_next = count + {3'd0, alloc} - {3'd0, commit};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head  <= 4'd0;
+      tail  <= 4'd0;
+      count <= 4'd0;
+    end else begin
+      head  <= head_next;
+      count <= count_next;
+      if (alloc) begin
+        tail <= slot_after(tail);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Response capture
+  // ---------------------------------------------------------------------------
+  logic [SLOTS-1:0][3:0]       response_hit;
+  logic [SLOTS-1:0][3:0][7:0]  response_tag;
+  logic [SLOTS-1:0][3:0]       response_error;
+  logic [BANKS-1:0][SLOTS-1:0][3:0] bank_for;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int r = 0; r < 4; r++) begin
+          bank_for[b][s][r] = rsp_valid[b] & ~rsp_store_done[b] & (rsp_id[b] == {4'(s), 2'(r)});
+        end
+      end
+    end
+
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        response_hit[s][i]   = slot_q[s].op[i].memory & slot_q[s].op[i].hit & ~slot_q[s].op[i].done
+                             & bank_for[slot_q[s].op[i].bank][s][slot_q[s].op[i].request];
+        response_tag[s][i]   = rsp_tag[slot_q[s].op[i].bank][8*i +: 8];
+        response_error[s][i] = rsp_error[slot_q[s].op[i].bank];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot writes
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      slot_q[tail].sq_start <= alloc_sq_start;
+      for (int i = 0; i < 4; i++) begin
+        slot_q[tail].op[i].valid      <= alloc_slot[i].valid;
+        slot_q[tail].op[i].kind       <= alloc_slot[i].kind;
+        slot_q[tail].op[i].rule_class <= alloc_slot[i].rule_class;
+        slot_q[tail].op[i].rd         <= alloc_slot[i].rd;
+        slot_q[tail].op[i].rs1        <= alloc_slot[i].rs1;
+        slot_q[tail].op[i].rs2        <= alloc_slot[i].rs2;
+        slot_q[tail].op[i].ident      <= alloc_slot[i].ident;
+        slot_q[tail].op[i].addr_low   <= alloc_slot[i].addr[14:2];
+        slot_q[tail].op[i].memory     <= alloc_plan.memory[i];
+        slot_q[tail].op[i].store      <= alloc_plan.store[i];
+        slot_q[tail].op[i].hit        <= 1'b0;
+        slot_q[tail].op[i].pair       <= 1'b0;
+        slot_q[tail].op[i].fwd_valid  <= 2'b00;
+        slot_q[tail].op[i].tag        <= 8'd0;
+        slot_q[tail].op[i].error      <= 1'b0;
+        slot_q[tail].op[i].done       <= ~alloc_plan.memory[i];
+      end
+    end
+
+    if (lane3.valid) begin
+      for (int l = 0; l < 2; l++) begin
+        for (int i = 0; i < 4; i++) begin
+          if (lane3.lane_use[l][i]) begin
+            slot_q[lane3.slot].op[i].hit       <= lane3.lane_hit[l];
+            slot_q[lane3.slot].op[i].pair      <= lane3.pair[i];
+            slot_q[lane3.slot].op[i].bank      <= lane3.lane_line[l][2:0];
+            slot_q[lane3.slot].op[i].request   <= lane3.lane_request[l];
+            slot_q[lane3.slot].op[i].fwd_valid <= fwd_valid[i];
+            slot_q[lane3.slot].op[i].fwd_ptr   <= fwd_ptr[i];
+            slot_q[lane3.slot].op[i].done      <= ~lane3.lane_hit[l];
+          end
+        end
+      end
+    end
+
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (response_hit[s][i]) begin
+          slot_q[s].op[i].tag   <= response_tag[s][i];
+          slot_q[s].op[i].error <= response_error[s][i];
+          slot_q[s].op[i].done  <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Head register, with responses of this edge
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    // A slot written at this edge is seen one cycle later
+    next_valid  = (count_next != 4'd0) & ~(alloc & (head_next == tail));
+    next_bundle = slot_q[head_next];
+    for (int i = 0; i < 4; i++) begin
+      if (response_hit[head_next][i]) begin
+        next_bundle.op[i].tag   = response_tag[head_next][i];
+        next_bundle.op[i].error = response_error[head_next][i];
+        next_bundle.op[i].done  = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_bundle <= next_bundle;
+  end
+
+endmodule

@@ -1,0 +1,53 @@
+// =============================================================================
+// mtu_policy_fifo.sv
+// Four-entry queue of failed eviction lines
+// =============================================================================
+
+module mtu_policy_fifo (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        push,
+  input  logic [35:0] push_data,
+  input  logic        pop,
+  output logic        out_valid,
+  output logic [35:0] out_data
+);
+
+  logic [3:0][35:0] entry;
+  logic [1:0]       read_ptr;
+  logic [1:0]       write_ptr;
+  logic [2:0]       count;
+
+  assign out_valid = count != 3'd0;
+  assign out_data  = entry[read_ptr];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ptr  <= 2'd0;
+      write_ptr <= 2'd0;
+      count     <= 3'd0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 2'd1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 2'd1;
+      end
+      count <= count + {2'd0, push} - {2'd0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_ptr] <= push_data;
+    end
+  end
+
+  // Error pulses beyond four waiting records would be lost
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push & ~pop & (count == 3'd4)));
+    end
+  end
+
+endmodule

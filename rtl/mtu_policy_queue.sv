@@ -1,0 +1,66 @@
+// =============================================================================
+// mtu_policy_queue.sv
+// Eight-record violation queue, four writes per cycle
+// =============================================================================
+
+module mtu_policy_queue (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [3:0]       write_valid,
+  input  logic [3:0][63:0] write_record,
+  output logic [3:0]       count,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [63:0]      out_data
+);
+
+  // Shift queue, so that the port is driven straight from entry 0
+  logic [7:0][63:0] entry;
+  logic             pop;
+  logic [3:0]       base;
+  logic [3:0][3:0]  position;
+  logic [3:0]       written;
+
+  assign out_valid = count != 4'd0;
+  assign out_data  = entry[0];
+  assign pop       = out_valid & out_ready;
+  assign base      = count - {3'd0, pop};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      position[k] = base;
+      for (int j = 0; j < k; j++) begin
+        position[k] = position[k] + {3'd0, write_valid[j]};
+      end
+    end
+    written = {3'd0, write_valid[0]} + {3'd0, write_valid[1]} + {3'd0, write_valid[2]} + {3'd0, write_valid[3]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 4'd0;
+    end else begin
+      count <= base + written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 8; e++) begin
+      if (pop) begin
+        entry[e] <= (e < 7) ? entry[(e + 1) % 8] : 64'd0;
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (write_valid[k] & (position[k] == 4'(e))) begin
+          entry[e] <= write_record[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ({1'b0, base} + {1'b0, written} <= 5'd8);
+    end
+  end
+
+endmodule

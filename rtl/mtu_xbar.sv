@@ -1,0 +1,147 @@
+// =============================================================================
+// mtu_xbar.sv
+// Bank credits, issue check and spine request queues
+// =============================================================================
+
+module mtu_xbar
+  import mtu_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  // verilator lint_off UNUSEDSIGNAL
+  input  lanes_t                       lanes,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic                         hold,
+  output logic                         lanes_go,
+
+  input  logic                         drain_valid,
+  input  bank_request_t                drain_request,
+  input  logic [2:0]                   drain_bank_in,
+  output logic                         drain_go,
+
+  output logic [BANKS-1:0]             req_valid,
+  output bank_request_t [BANKS-1:0]    req,
+  input  logic [BANKS-1:0]             req_credit,
+
+  output logic                         banks_ready,
+  output logic                         queues_empty
+);
+
+  // ---------------------------------------------------------------------------
+  // Credit state
+  // ---------------------------------------------------------------------------
+  logic [BANKS-1:0]      credit_pulse;
+  logic [BANKS-1:0]      bank_seen;
+  logic [BANKS-1:0][2:0] credit;
+  logic [BANKS-1:0][1:0] occupancy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_pulse <= '0;
+      bank_seen    <= '0;
+    end else begin
+      credit_pulse <= req_credit;
+      bank_seen    <= bank_seen | credit_pulse;
+    end
+  end
+
+  assign banks_ready = &bank_seen;
+
+  // ---------------------------------------------------------------------------
+  // Issue check
+  // ---------------------------------------------------------------------------
+  logic [1:0]            lane_need;
+  logic [1:0][2:0]       lane_bank;
+  logic [2:0]            drain_bank;
+  logic [BANKS-1:0][1:0] lane_count;
+  logic [BANKS-1:0][1:0] room;
+  logic [BANKS-1:0]      bank_ok;
+  logic [BANKS-1:0][1:0] taken;
+  logic [1:0]            drain_behind;
+  logic                  lanes_ok;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      lane_need[l] = lanes.valid & lanes.lane_hit[l];
+      lane_bank[l] = lanes.lane_line[l][2:0];
+    end
+    drain_bank = drain_bank_in;
+
+    for (int b = 0; b < BANKS; b++) begin
+      lane_count[b] = {1'b0, lane_need[0] & (lane_bank[0] == 3'(b))}
+                    + {1'b0, lane_need[1] & (lane_bank[1] == 3'(b))};
+      room[b]       = 2'd2 - occupancy[b] + {1'b0, occupancy[b] != 2'd0};
+      bank_ok[b]    = ({1'b0, lane_count[b]} <= credit[b]) & (lane_count[b] <= room[b]);
+    end
+
+    lanes_ok = &bank_ok;
+    hold     = lanes.valid & ~lanes_ok;
+    lanes_go = lanes.valid & lanes_ok;
+
+    // Lookups take credits first and queue ahead of a drain of the same
+    // cycle, so that a drain never delays a lookup.
+    drain_behind = lanes_go ? lane_count[drain_bank] : 2'd0;
+    drain_go     = drain_valid
+                 & ({1'b0, drain_behind} < credit[drain_bank])
+                 & (drain_behind < room[drain_bank]);
+
+    for (int b = 0; b < BANKS; b++) begin
+      taken[b] = (lanes_go ? lane_count[b] : 2'd0) + {1'b0, drain_go & (drain_bank == 3'(b))};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit    <= '0;
+      occupancy <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        credit[b]    <= credit[b] + {2'b00, credit_pulse[b]} - {1'b0, taken[b]};
+        occupancy[b] <= occupancy[b] - {1'b0, occupancy[b] != 2'd0} + taken[b];
+      end
+    end
+  end
+
+  assign queues_empty = (occupancy == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        assert (credit[b] <= 3'(BANK_CREDITS));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Requests onto the spine
+  // ---------------------------------------------------------------------------
+  bank_request_t [1:0] lane_request;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      lane_request[l].store    = 1'b0;
+      lane_request[l].line     = lanes.lane_line[l][35:3];
+      lane_request[l].use_mask = lanes.lane_use[l];
+      lane_request[l].nibble   = lanes.nibble;
+      lane_request[l].pair     = lanes.pair & lanes.lane_use[l];
+      lane_request[l].tag      = 4'd0;
+      lane_request[l].id       = {lanes.slot, lanes.lane_request[l]};
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_queue
+    mtu_xbar_queue u_queue (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .push_lane  ({lanes_go & lane_need[1] & (lane_bank[1] == 3'(b)),
+                    lanes_go & lane_need[0] & (lane_bank[0] == 3'(b))}),
+      .push_last  (drain_go & (drain_bank == 3'(b))),
+      .lane       (lane_request),
+      .last       (drain_request),
+      .out_valid  (req_valid[b]),
+      .out        (req[b])
+    );
+  end
+
+endmodule

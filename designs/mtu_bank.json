@@ -82,8 +82,7 @@
   "flow": {
     "config": "flow/mtu_bank/config.mk",
     "sdc": [
-      "flow/sdc/mtu_bank.func.sdc",
-      "flow/sdc/mtu_bank.shift.sdc"
+      "flow/sdc/mtu_bank.func.sdc"
     ]
   },
   "goal": {

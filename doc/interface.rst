@@ -1028,8 +1028,9 @@ derived in the Specification, section 7.3.
      - The first miss after the reset
    * - ``ring_in_valid``
      - Ignored while the synchronized ring reset is low
-     - A frame sampled at the third ``ring_clk`` edge after ``ring_rst_n``
-       rises, or later
+     - A frame sampled at the fifth ``ring_clk`` edge after ``ring_rst_n``
+       rises, or later (two edges of synchronizer release and two of the
+       shadow-register clear)
    * - ``ring_out_valid``
      - Low
      - From the edge that samples the first frame after the reset

@@ -754,6 +754,13 @@ flight when ``rst_n`` fell has already cleared ``shadow_dirty``, so the reload
 completes it. The AXI port of the L2 that faces the engine must be reset with
 ``rst_n``, so that no response to a forgotten transfer arrives.
 
+The shadow registers clear two ``ring_clk`` edges after the synchronized
+ring reset, and frames are ignored until that clear is done. A copy that the
+clk domain makes in the synchronizer delay after a ring reset therefore
+reads the complete held set, never a half-cleared one. The first frame that
+is served after ``ring_rst_n`` rises is the one sampled at the fifth
+``ring_clk`` edge.
+
 After ``ring_rst_n`` alone the clk domain keeps its live set and returns
 ``trace_ready`` when it was held only for the abandoned transfer. When the clk
 domain was waiting for a reload, it requests the set again once the ring

@@ -1,0 +1,54 @@
+# =============================================================================
+# Makefile
+# Build, test and sign-off entry points of pheasant-mtu
+# =============================================================================
+
+ROOT         := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIGNOFF_JOBS ?= 6
+SIGNOFF_OUT  := $(ROOT)/build/signoff
+
+.DEFAULT_GOAL := ci
+
+include flow/mtu_bank/rules.mk
+include flow/mtu_top/rules.mk
+
+.PHONY: ci refmodel bench early-bank early-top model views signoff clean
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Reference model, the bench of the top, the partition through placement with
+# its floorplan check, and the early constraint checks of both levels. Mutants
+# join the bench check once every run passes (signoff/pending).
+ci: refmodel bench bank-check early-bank early-top
+
+refmodel:
+	python3 -m unittest discover -s model -p 'test_*.py' -v
+
+bench:
+	signoff run signoff/mtu_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bench
+
+early-bank: bank-place
+	signoff run signoff/mtu_bank.toml -j 4 --early build/mtu_bank/7_place.odb --out $(SIGNOFF_OUT)/early_bank
+
+early-top: top-synth
+	signoff run signoff/mtu_top.toml -j 4 --early build/mtu_top/1_synth.v --out $(SIGNOFF_OUT)/early_top
+
+# The top reads the partition as a hardened block through its views
+top-synth: bank-views
+
+# -----------------------------------------------------------------------------
+# Outside CI
+# -----------------------------------------------------------------------------
+
+model:
+	bash model/run_models.sh
+
+views: bank-views
+
+signoff:
+	@echo "signoff: clock tree, routing and GDS of both levels are not built yet"; exit 1
+
+clean:
+	rm -rf build/mtu_bank build/mtu_top build/signoff build/platform

@@ -1,0 +1,142 @@
+# =============================================================================
+# macros.tcl
+# Partition placement, taps and unit regions
+# =============================================================================
+
+source $::env(TOP_ROOT)/flow/mtu_top/setup.tcl
+load_stage 2_floorplan
+
+set block [ord::get_db_block]
+
+proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# -----------------------------------------------------------------------------
+# Partitions
+# -----------------------------------------------------------------------------
+
+set plan [top_plan]
+dict with plan {}
+
+# Bank b sits in column b mod 4, the south row (R0) holding 0 to 3 and the
+# north row (MX) holding 4 to 7, every pin edge facing the spine. Banks b
+# and b+4 differ only in line address bit 2 and share a spine slot, so both
+# request lanes reach either bank of a pair over the same wire length.
+for {set bank 0} {$bank < 8} {incr bank} {
+    set x [lindex $column_x [expr {$bank % 4}]]
+    if {$bank < 4} {
+        place_macro -macro_name u_bank$bank -location [list $x $south_y] -orientation R0
+    } else {
+        place_macro -macro_name u_bank$bank -location [list $x $north_y] -orientation MX
+    }
+}
+
+set spine_mid [expr {($spine_low + $spine_high) / 2.0}]
+puts [format "spine %.2f to %.2f um, channels %.3f um, east column %.2f um" \
+          $spine_low $spine_high [expr {[lindex $column_x 1] - [lindex $column_x 0] - $bank_width}] \
+          [expr {$width - $east_edge}]]
+
+# -----------------------------------------------------------------------------
+# Rows and taps
+# -----------------------------------------------------------------------------
+
+# Rows stop 1.08 um short of each partition. Partition pins sit on its edge
+# and the top reaches them from the spine, so the halo stays narrow.
+set halo 1.08
+tapcell \
+    -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master  TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo \
+    -halo_width_y $halo
+
+# -----------------------------------------------------------------------------
+# Unit regions
+# -----------------------------------------------------------------------------
+
+# Each region is inclusive: its members stay inside, other cells may enter.
+# A region is sized from its members' area at the density below, so a unit
+# that outgrows its column spills into the spine next to it.
+set region_density 0.45
+
+proc unit_cells {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getGroup] eq "NULL" && [regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc cell_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {$area / $dbu / $dbu}]
+}
+
+proc unit_region {name boxes insts} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    set room 0.0
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $region [um $x1] [um $y1] [um $x2] [um $y2]
+        set room [expr {$room + ($x2 - $x1) * ($y2 - $y1)}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts [format "region %-8s %6d cells %8.0f um2 in %8.0f um2 (%4.1f%%)" $name [llength $insts] \
+              [cell_area $insts] $room [expr {100.0 * [cell_area $insts] / $room}]]
+}
+
+set core_low   $core_inset
+set core_top   [expr {$height - $core_inset}]
+set core_right [expr {$width - $core_inset}]
+set west_x     [expr {[lindex $column_x 0] - $halo}]
+set east_x     [expr {$east_edge + $halo}]
+set column_width [expr {$west_x - $core_low}]
+
+# per-bank E3 request queues in the spine, each in the half next to its bank
+set queue_pattern {^u_xbar/g_queue\\?\[%d\\?\]\.u_queue/}
+for {set bank 0} {$bank < 8} {incr bank} {
+    set x [lindex $column_x [expr {$bank % 4}]]
+    if {$bank < 4} {
+        set box [list $x $spine_low [expr {$x + $bank_width}] $spine_mid]
+    } else {
+        set box [list $x $spine_mid [expr {$x + $bank_width}] $spine_high]
+    }
+    unit_region queue$bank [list $box] [unit_cells [format $queue_pattern $bank]]
+}
+
+# ring nodes and their synchronizers at the south-west corner
+set ring_cells [unit_cells {^u_ring/}]
+set ring_y [expr {max(20.0, $core_low + [cell_area $ring_cells] / $region_density / $column_width)}]
+unit_region ring [list [list $core_low $core_low $west_x $ring_y]] $ring_cells
+
+# intake, translation, bundle queue, policy and store queue in the west column
+set west_cells [unit_cells {^u_(intake|translate|bundle_queue|policy|store_queue)/}]
+set west_need  [expr {[cell_area $west_cells] / $region_density - $column_width * ($core_top - $ring_y)}]
+set west_boxes [list [list $core_low $ring_y $west_x $core_top]]
+set spine_x $west_x
+if {$west_need > 0} {
+    set spine_x [expr {$west_x + $west_need / ($spine_high - $spine_low)}]
+    lappend west_boxes [list $west_x $spine_low $spine_x $spine_high]
+}
+unit_region west $west_boxes $west_cells
+
+# rest of the crossbar and the response return along the spine
+unit_region spine [list [list $spine_x $spine_low $east_x $spine_high]] [unit_cells {^u_xbar/}]
+
+# AXI manager in the east column
+unit_region east [list [list $east_x $core_low $core_right $core_top]] [unit_cells {^u_axi/}]
+
+write_db $out/3_macros.odb

@@ -1,0 +1,99 @@
+# =============================================================================
+# pdn.tcl
+# Top power grid from M1 rails to the M9 bumps
+# =============================================================================
+
+source $::env(TOP_ROOT)/flow/mtu_top/setup.tcl
+load_stage 3_macros
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Grid of the top's own logic and the upper mesh
+# -----------------------------------------------------------------------------
+
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+
+# rails
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+
+# straps over the columns, spine and channels, as in the partitions
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.50
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+
+# M7 is the only layer that crosses the partitions, for both supply and
+# signals, so its straps take about a tenth of its tracks.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.8 -pitch 10.688 -offset 2.0
+
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+
+# Each M9 strap carries one column of bumps of its own net, so VDD and VSS
+# alternate 25 um apart and every net sees a bump column each 50 um.
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 19.96
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# The default via arrays break the V6 and V8 cut spacing of the deck, so
+# the cut pitch is set by hand on both.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# -----------------------------------------------------------------------------
+# Partitions
+# -----------------------------------------------------------------------------
+
+# A partition brings its own M1 to M6 grid with M6 straps as supply pins.
+# The top only drops V6 cuts from its M7 straps onto those pins.
+define_pdn_grid -name partition -macro -cells mtu_bank -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# -----------------------------------------------------------------------------
+# Bumps
+# -----------------------------------------------------------------------------
+
+# 16 x 16 um pads on M9, centred on the M9 straps, 50 um apart along each
+# strap. With VDD and VSS straps alternating, each bump has bumps of the
+# other net 25 um to either side. The pads are the supply sources for the
+# static drop analysis, whose share at the top is 1.8% of the supply.
+set pad_size  16.0
+set pad_pitch 50.0
+set pad_y0    35.0
+
+set dbu [$block getDbUnitsPerMicron]
+set m9  [[ord::get_db_tech] findLayer M9]
+set bump_file [open $out/bumps.txt w]
+foreach net_name {VDD VSS} {
+    set net   [$block findNet $net_name]
+    set wire  [odb::dbSWire_create $net ROUTED]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] ne $m9 || [$box isVia]} continue
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            for {set y $pad_y0} {$y + $pad_size / 2 < 320.76} {set y [expr {$y + $pad_pitch}]} {
+                odb::dbSBox_create $wire $m9 \
+                    [expr {round(($x - $pad_size / 2) * $dbu)}] [expr {round(($y - $pad_size / 2) * $dbu)}] \
+                    [expr {round(($x + $pad_size / 2) * $dbu)}] [expr {round(($y + $pad_size / 2) * $dbu)}] STRIPE
+                puts $bump_file [format "%s M9 %.3f %.3f" $net_name $x $y]
+            }
+        }
+    }
+}
+close $bump_file
+
+write_db $out/4_pdn.odb

@@ -1,0 +1,102 @@
+# =============================================================================
+# rules.mk
+# Make targets for the top-level flow
+# =============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))sources.mk
+
+TOP_FLOW    := $(TOP_ROOT)/flow/mtu_top
+TOP_CONFIG  := $(TOP_FLOW)/config.mk
+TOP_THREADS := 4
+FLOW_HOME   ?= /opt/orfs/flow
+
+# Same list as the platform, plus DFFHQx4, which has no scan twin. It must be
+# given on make's command line because the platform assigns the variable.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# -----------------------------------------------------------------------------
+# Synthesis inputs
+# -----------------------------------------------------------------------------
+
+TOP_SYNTH_INPUTS = $(TOP_CONFIG) $(TOP_FLOW)/sources.mk $(TOP_RTL) $(TOP_BANK_LIB_SS) \
+                   $(TOP_ROOT)/flow/sdc/mtu_top.func.sdc $(TOP_ROOT)/build/platform/asap7.stamp
+
+# Runs the recipe only when the content of the inputs differs from the hash
+# kept beside the output, so a touched but unchanged file redoes nothing.
+define top_when_changed
+	@mkdir -p $(TOP_OUT)/logs
+	@hash=$$(cat $(1) | sha256sum | cut -c1-64); \
+	if [ -f $(2) ] && [ "$$hash" = "$$(cat $(2))" ]; then \
+	    echo "$@: inputs unchanged"; \
+	else \
+	    rm -f $(2); \
+	    $(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk $@-run && echo "$$hash" > $(2); \
+	fi
+endef
+
+TOP_OPENROAD = cd $(TOP_OUT) && env TOP_ROOT=$(TOP_ROOT) TOP_OUT=$(TOP_OUT) TOP_THREADS=$(TOP_THREADS) \
+               TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB_SS=$(TOP_BANK_LIB_SS) TOP_BANK_LIB_FF=$(TOP_BANK_LIB_FF) \
+               openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
+
+.PHONY: top-synth top-floorplan top-place top-synth-run
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+top-synth:
+	$(call top_when_changed,$(TOP_SYNTH_INPUTS),$(TOP_OUT)/1_synth.stamp)
+
+top-synth-run:
+	rm -rf $(TOP_OUT)/orfs
+	env TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_OUT)/orfs NUM_CORES=$(TOP_THREADS) \
+	    DONT_USE_CELLS='$(TOP_DONT_USE)' synth > $(TOP_OUT)/logs/1_synth.log 2>&1
+	cp $(TOP_OUT)/orfs/results/asap7/mtu_top/base/1_2_yosys.v $(TOP_OUT)/1_synth.v
+	cp $(TOP_OUT)/orfs/reports/asap7/mtu_top/base/synth_stat.txt $(TOP_OUT)/1_synth_stat.txt
+
+# -----------------------------------------------------------------------------
+# Own stages, each from the database of the one before
+# -----------------------------------------------------------------------------
+
+# stage, script, inputs besides the script and setup.tcl
+define top_stage
+.PHONY: top-$(1) top-$(1)-run
+top-$(1):
+	$$(call top_when_changed,$(TOP_FLOW)/$(2) $(TOP_FLOW)/setup.tcl $(3),$(TOP_OUT)/$(1).stamp)
+
+top-$(1)-run:
+	$$(TOP_OPENROAD) $(TOP_FLOW)/$(2) > $(TOP_OUT)/logs/$(1).log 2>&1
+endef
+
+TOP_FUNC_SDC := $(TOP_ROOT)/flow/sdc/mtu_top.func.sdc
+
+$(eval $(call top_stage,2_floorplan,floorplan.tcl,$(TOP_OUT)/1_synth.v $(TOP_BANK_LEF) $(TOP_FUNC_SDC)))
+$(eval $(call top_stage,3_macros,macros.tcl,$(TOP_OUT)/2_floorplan.odb))
+$(eval $(call top_stage,4_pdn,pdn.tcl,$(TOP_OUT)/3_macros.odb))
+$(eval $(call top_stage,5_scan,scan.tcl,$(TOP_OUT)/4_pdn.odb))
+$(eval $(call top_stage,6_gpl,global_place.tcl,$(TOP_OUT)/5_scan.odb $(TOP_BANK_LIB_SS)))
+$(eval $(call top_stage,7_place,detail_place.tcl,$(TOP_OUT)/6_gpl.odb))
+$(eval $(call top_stage,7_report,report.tcl,$(TOP_OUT)/7_place.odb))
+
+top-floorplan: top-synth
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-2_floorplan
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-3_macros
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-4_pdn
+
+top-place: top-floorplan
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-5_scan
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-6_gpl
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-7_place
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-7_report
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-image
+
+# The picture is drawn by KLayout from a DEF of the placed database.
+.PHONY: top-image
+top-image:
+	$(call top_when_changed,$(TOP_OUT)/7_place.odb $(TOP_FLOW)/image.py,$(TOP_OUT)/7_place_png.stamp)
+
+top-image-run:
+	cd $(TOP_OUT) && echo 'read_db 7_place.odb; write_def 7_place.def' | openroad -no_init -no_splash -exit -threads $(TOP_THREADS) > logs/7_image.log 2>&1
+	$${PYTHON_EXE:-python3} $(TOP_FLOW)/image.py $(TOP_OUT)/7_place.def $(TOP_ROOT)/build/platform/asap7 \
+	    $(TOP_BANK_LEF) $(TOP_OUT)/7_place.png >> $(TOP_OUT)/logs/7_image.log 2>&1

@@ -69,8 +69,14 @@ shadow set was being written at the time of the reset, the engine waits for
 the next apply.
 
 A reset of ``ring_clk`` alone sets the shadow registers to zero and leaves the
-engine running with its live configuration. ``scan_mode`` must be 0 in
-functional operation, because it bypasses the reset synchronizers.
+engine running with its live configuration. The ring port ignores frames
+until the fifth ``ring_clk`` edge after ``ring_rst_n`` rises, so the ring
+controller must send its first frame to the engine no earlier. ``scan_mode``
+must be 0 in functional operation, because it bypasses the reset
+synchronizers.
+
+The engine keeps ``axi_rready`` and ``axi_bready`` high whenever it is out of
+reset, so the L2 port sees no back-pressure on R and B.
 
 4. Pins and layers
 ==================
@@ -112,18 +118,19 @@ power for the engine, plus the logic power of the testbench workload.
 6. Scan
 =======
 
-The engine has 44 scan chains of at most 1,500 flip-flops each. Chains 0 to
-42 are clocked by ``clk`` and chain 43 by ``ring_clk``. Chain *n* runs from
+The engine has 44 scan chains of at most 1,500 flip-flops each. Chains 0 to 42
+are clocked by ``clk`` and chain 43 by ``ring_clk``. Chain *n* runs from
 ``scan_in[n]`` to ``scan_out[n]``. In the shift mode ``scan_en`` and
-``scan_mode`` are 1 and both clocks run at 10 ns. The scan flip-flops of the
-kit have only an inverted output, so the data of a chain may be inverted at
-its output. The inversion and order of each chain follow from the handed-off
-netlist.
+``scan_mode`` are 1 and both clocks run at 10 ns. ``scan_mode`` also opens the
+two clock gates of the ring unit, which have no other test enable. The scan
+flip-flops of the kit have only an inverted output, so the data of a chain may
+be inverted at its output. The inversion and order of each chain follow from
+the handed-off netlist.
 
 7. Hand-off views
 =================
 
-``make views`` builds the hand-off views of both levels. The views are given
+``make views`` writes the hand-off views of both levels to the places given
 in the following table.
 
 .. list-table::
@@ -153,7 +160,10 @@ in the following table.
      - ``build/mtu_bank/views/mtu_bank.{func,shift}.sdc``
 
 The top netlist instantiates ``mtu_bank`` as a cell and the partition netlist
-the fakeram macros, so the chip needs the kit's fakeram views as well.
+the fakeram macros, so the chip needs the kit's fakeram views as well. At
+present ``make views`` builds only the LEF and Liberty views of
+``mtu_bank``. The other views follow with the routed flow of both levels,
+which is not yet built.
 Each Liberty view is written in a session with one corner.
 
 8. Status
@@ -161,6 +171,9 @@ Each Liberty view is written in a session with one corner.
 
 The design is not signed off. The measured figures, including the hit
 latency and lookup rate from the testbench, stand against their targets in
-the README, and the items not yet met are listed there. The store-queue
-capacity for two stores per bundle is an open item (Design review, section
-2). Figures that rest on the typical-only fakeram timing model are estimates.
+the README, and the items not yet met are listed there. Two items are open.
+Two stores per bundle do not reach two lookups per cycle (Design review,
+section 2). The top's own logic is about four times its planned size and
+fails the size check (Specification, section 12.1), so the outline of 640 x
+320 um, which rests on the planned size, can still grow. Figures that rest on
+the typical-only fakeram timing model are estimates.

@@ -325,7 +325,9 @@ the oldest instruction. The slot layout is given in the following table.
      - Instruction identifier, 20 bits
 
 The size and data address are used only for loads and stores. The tags read
-and written by each kind are given in the Specification, section 2.1.
+and written by each kind are given in the Specification, section 2.1. A
+bundle without any valid slot is accepted, takes a bundle slot and gives no
+record.
 
 4. Violation port
 =================
@@ -397,9 +399,11 @@ drain and is laid out as given in the following table.
      - 1
 
 The records of one bundle appear in slot order, and bundles in program order.
-Bus records are inserted between bundles in the order in which the errors
-arrive. When ``viol_ready`` stays low the violation queue fills, commit
-stalls and then ``trace_ready`` falls. No record is lost.
+Bus records are inserted between bundles. A pending bus record is written
+before the next bundle commits, and a failed eviction goes before a failed
+drain. Failed evictions keep the order in which their responses arrive, and
+failed drains keep program order. When ``viol_ready`` stays low the violation
+queue fills, commit stalls and then ``trace_ready`` falls. No record is lost.
 
 5. AXI4 manager
 ===============
@@ -427,9 +431,14 @@ metadata line. The usage is summarized in the following table.
    * - Data
      - Nibble *n* of the line in bits 4n+3 to 4n
    * - Arbitration
-     - Round robin over the banks, separately for reads and writes
+     - Round robin over the banks, separately for reads and writes.
+       Evictions are granted one at a time, at most one every 5 cycles.
    * - Channel order
-     - AR independent of AW and W. W is issued with or after its AW.
+     - AR independent of AW and W. ``axi_wvalid`` rises in the same cycle
+       as ``axi_awvalid``, and each drops after its own handshake.
+   * - Responses
+     - ``axi_rready`` and ``axi_bready`` are high whenever the engine is out
+       of reset
    * - Error
      - ``resp[1]`` set (SLVERR or DECERR). OKAY and EXOKAY are success.
    * - Unexpected response
@@ -438,7 +447,7 @@ metadata line. The usage is summarized in the following table.
 Reads and writes are not ordered against each other by the engine. A fill
 of a line whose eviction is unacknowledged is held back by its bank until the
 B response has arrived. The effect of an error response is given in the
-Specification, section 5.2.
+Specification, section 5.3.
 
 ``rst_n`` is also the reset of this interface. All AXI valid and ready
 outputs are gated by the asynchronously asserted reset and drop in the same
@@ -475,9 +484,9 @@ Each engine registers every frame for one ``ring_clk`` cycle, so a frame
 sampled on ``ring_in_*`` at one edge leaves on ``ring_out_*`` from that edge.
 A frame with hop count 0 is taken. A write updates the register, a read
 replaces the data field with the register's value, and the frame leaves with
-hop count 15 and not-taken 0. Any other frame leaves with its hop count
-decreased by one and its other fields unchanged. ``ring_out_data`` carries no
-meaning while ``ring_out_valid`` is low.
+hop count 15 and its not-taken bit as it arrived. Any other frame leaves with
+its hop count decreased by one and its other fields unchanged.
+``ring_out_data`` carries no meaning while ``ring_out_valid`` is low.
 
 A frame with hop count 0 that addresses a shadow register or the apply
 register while a transfer is in flight leaves with hop count 15, not-taken 1
@@ -611,8 +620,8 @@ The flags register is laid out as given in the following table.
      - Flag
      - Source
    * - 0
-     - Transfer in flight, from the apply command or reload request until
-       the copy is complete
+     - Transfer in flight, from the edge that starts an apply or a reload
+       until the ring side sees the acknowledge of the copy fall
      - ring_clk, current
    * - 1
      - ``shadow_dirty``, set by any shadow write and cleared by an apply
@@ -663,7 +672,8 @@ with a budget of 600 ps outside the partition for inputs and for outputs.
    * - ``req_use``
      - in
      - 4
-     - Position *p* in use
+     - Position *p* in use. Position *p* carries the access of bundle slot
+       *p*.
    * - ``req_nibble``
      - in
      - 20
@@ -684,7 +694,7 @@ with a budget of 600 ps outside the partition for inputs and for outputs.
    * - ``req_credit``
      - out
      - 1
-     - One pulse for each freed request entry
+     - Six pulses after the walk, then one for each completed request
    * - ``rsp_valid``
      - out
      - 1
@@ -782,10 +792,10 @@ with a budget of 600 ps outside the partition for inputs and for outputs.
      - 4
      - Chain outputs, 0 in RTL until the flow stitches the chains
 
-The partition has one parameter, ``WB_DEPTH`` (default 8, 4 to 12), and the
-top instantiates it without an override. The partition has no bank index, so
-bits 2:0 of ``fill_req_line`` and ``evict_line`` are 0 and the AXI manager
-inserts the index.
+The partition has one parameter, ``WB_DEPTH`` (default 6, 4 to 12 allowed),
+and the top instantiates it without an override. The partition has no bank
+index, so bits 2:0 of ``fill_req_line`` and ``evict_line`` are 0 and the AXI
+manager inserts the index.
 
 7.2 Requests and responses
 --------------------------
@@ -800,22 +810,29 @@ are 0.
 
 A drain (``req_store`` = 1) uses position 0 only, with ``req_tag`` as the
 new tag of its nibble or pair. It is merged into the write buffer and
-answered with ``rsp_store_done`` = 1. When its fill failed, ``rsp_error`` is 1
-and the nibbles are discarded.
+answered with ``rsp_store_done`` = 1. A drain that finds the buffer full, with
+no line for its address, runs again until a write-back has freed a line.
+A drain that misses has its nibbles merged into the filled line and is
+answered at the fill write without running again. When its fill failed,
+``rsp_error`` is 1 and the nibbles are discarded.
 
 A bank serves its requests in arrival order. A request that arrives at E4
 and hits is answered with ``rsp_valid`` from the E6 edge, two edges later. A
 lookup that misses blocks its bank until the fill has been written and then
-runs again and hits.
+runs again and hits. A lookup whose fill failed is answered at the fill write
+with ``rsp_error``. ``evt_hit`` and ``evt_miss`` count each request once, so
+their pulses add up to the requests served.
 
 7.3 Credits
 -----------
 
 The bank holds six request entries (``BANK_CREDITS``, its input register and
 FIFO). After ``rst_n`` the top holds no credit for the bank. When the tag walk
-ends, the bank pulses ``req_credit`` six times, one per cycle, and afterwards
-once for each entry that it frees. The top sends a request only when it holds
-a credit for that bank.
+ends, the bank pulses ``req_credit`` six times, one per cycle, the first
+about 258 cycles after the reset is released. Afterwards it pulses once for
+each request that completes: from the E6 edge of a request that hits, or from
+the fill write when the miss handler answers a drain or a failed lookup. The
+top sends a request only when it holds a credit for that bank.
 
 7.4 Fill
 --------
@@ -823,19 +840,24 @@ a credit for that bank.
 The bank raises ``fill_req_valid`` with ``fill_req_line`` and holds both
 until it sees a one-cycle ``fill_req_ready`` pulse. The manager gives that
 pulse when it takes the request and ignores the bank's ``fill_req_valid``
-until it has returned ``fill_valid`` to it. A bank has one fill outstanding.
-``fill_valid`` is a one-cycle pulse for one bank, with ``fill_error`` for that
-bank and the broadcast ``fill_data``. A bank raises no fill request while one
-of its evictions is unacknowledged.
+until the second edge after it has returned ``fill_valid`` to it. A bank has
+one fill outstanding. ``fill_valid`` is a one-cycle pulse for one bank, with
+``fill_error`` for that bank. ``fill_data`` is registered from ``axi_rdata``
+in every cycle and broadcast, so it is valid only in the cycle of the bank's
+``fill_valid``. A bank raises no fill request while one of its evictions is
+unacknowledged.
 
 7.5 Eviction
 ------------
 
 The bank raises ``evict_valid`` and holds it until it sees a one-cycle
 ``evict_grant`` pulse. The manager does not grant a bank again before it has
-returned ``evict_done`` to it. The eight ``evict_line`` and ``evict_data``
-buses are ORed in the spine, so a bank drives them only in its one cycle. The
-timing after a grant launched at edge *g* is given in the following table.
+returned ``evict_done`` to it, and it grants one eviction at a time. The next
+grant to any bank waits until the AW and W transfers of the previous one have
+been taken, so at most one eviction is granted every 5 cycles. The eight
+``evict_line`` and ``evict_data`` buses are ORed in the spine, so a bank
+drives them only in its one cycle. The timing after a grant launched at edge
+*g* is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -852,8 +874,10 @@ timing after a grant launched at edge *g* is given in the following table.
    * - g+3
      - The manager samples the OR of the eight buses
 
-The manager then issues AW and W. ``evict_done`` is a one-cycle pulse after
-the B response, with ``evict_error`` when the response was an error.
+The manager raises ``axi_awvalid`` and ``axi_wvalid`` together at edge g+3,
+with the sampled line and data.
+``evict_done`` is a one-cycle pulse after the B response, with
+``evict_error`` when the response was an error.
 
 8. Scan
 =======
@@ -943,12 +967,18 @@ section 2.2.
    * - Two lanes in one bank in one cycle
      - Both taken by the E3 queue, lane 0 first. The second is served one
        cycle later. Tags as if issued in separate cycles.
+   * - Lookup and drain to one bank in one cycle
+     - The lookup enters the E3 queue ahead of the drain and reads the line
+       without the merge. The store-queue entry is held until the lookup's
+       bundle has committed, so the load takes the store's tag from the
+       entry.
    * - Miss in one bank, hits in others
      - Other banks continue. Their results wait in the bundle queue and
        commit in program order.
-   * - Instruction and bus records in one cycle
-     - The bus record is placed between two bundles. Its position among the
-       bundles written near that cycle is free.
+   * - Instruction and bus records ready in one cycle
+     - The bus record is written first, and the head bundle commits in a
+       later cycle. The position of a bus record among the bundles written
+       near the error is free.
    * - Violation port held off
      - Commit stalls and then ``trace_ready`` falls. No record is lost.
 
@@ -978,10 +1008,12 @@ in the following table.
      - Each is handled in one ring_clk cycle. None is dropped.
    * - Ring frame during a clk reset or the bank walk
      - Taken normally. A status read returns the last snapshot. An apply is
-       taken and completed by the reload after the walk.
+       taken, and the clk side completes its copy once it has left reset.
+       That copy serves as the reload.
    * - ``rst_n`` alone during an apply or reload transfer
-     - The clk side restarts. After the walk the reload copies the shadow set
-       as it was applied.
+     - The clk side restarts and completes the transfer once it has left
+       reset. The copy takes the shadow set as it was applied, because
+       shadow writes are refused while the transfer is in flight.
    * - ``rst_n`` alone with a half-written shadow set
      - ``trace_ready`` stays low after the walk until the next apply.
    * - ``rst_n`` alone during a status snapshot

@@ -24,72 +24,67 @@ specification.
 1.1 Units
 ---------
 
-The units of the top level are listed in the following table. The cell counts
-are the planning estimates that the first synthesis replaces.
+The units of the top level are listed in the following table. Their cell
+counts are given in section 12.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 14 44 10
+   :widths: 16 20 16 48
 
    * - Unit
      - Module
      - Place
      - Function
-     - Cells
    * - Intake
      - ``mtu_intake``
      - west column
      - Trace register with a one-bundle skid, split into memory operations,
        same-line merge, bundle slot allocation, store-queue reservation
-     - 2,000
    * - Translation
      - ``mtu_translate``
      - west column
      - Two lanes of region match, shift and offset, bank select
-     - 1,500
    * - Crossbar
      - ``mtu_xbar``
      - spine
-     - Per-bank request queues (E3) with credits, drains to the banks,
-       response return
-     - 2,000
+     - Bank credits, issue check, per-bank request queues (E3) shared by
+       lookups and drains
    * - Bundle queue
      - ``mtu_bundle_queue``
      - west column
-     - Nine slots of bundle context and returned tags, in-order commit
-     - 4,000
+     - Nine slots of bundle context and returned tags, head register
    * - Policy
      - ``mtu_policy``
      - west column
-     - 64 register tags, rule table, four chained rule evaluations,
-       violation queue
-     - 2,500
+     - 64 register tags, rule table read, four chained rule evaluations,
+       commit, bus-record insertion, violation queue
    * - Store queue
      - ``mtu_store_queue``
      - west column
-     - 16 entries reserved in program order, forwarding, drains, release
-     - 2,500
+     - 16 entries reserved in program order, forwarding select, drains,
+       release
    * - AXI manager
      - ``mtu_axi_manager``
      - east column
      - Fill and eviction arbitration over the eight banks, AXI4 channels
-     - 1,500
    * - Register ring
      - ``mtu_ring``
      - south-west corner
-     - Ring node, shadow set, status snapshot, transfers to the clk domain
-     - 1,500
+     - Ring node, shadow set, live set, event counters and status snapshot
    * - Cache bank
      - ``mtu_bank``
      - partition
      - One of eight banks, see below
-     - 21,000 each
 
-A partition contains the request FIFO and scheduler, the lookup pipeline with
-tag compare and way select, the write buffer (``WB_DEPTH`` lines of 128 bits
-with a 32-nibble mask), the miss handler with one miss status register and one
-victim buffer, tree pseudo-LRU state in flip-flops (256 sets of 3 bits), the
-tag initialization walker and twelve SRAM wrappers.
+A partition contains an input register and a request FIFO with the credit
+logic, the array port scheduler with the tag initialization walker, the lookup
+pipeline with tag compare, way select and write-buffer overlay, the write
+buffer, the miss handler with one miss status register and one victim buffer,
+tree pseudo-LRU state in flip-flops (256 sets of 3 bits) and twelve SRAM
+wrappers. The write buffer holds ``WB_DEPTH`` lines. Each line keeps its line
+address, its way and the full 128-bit line, which is captured from the array
+when the line is allocated, so no nibble mask is kept and the overlay replaces
+the whole line read from the array.
 
 Macros, clock gates and synchronizers are instantiated only through the
 wrappers in the following table.
@@ -111,7 +106,12 @@ wrappers in the following table.
      - Reset synchronizer with asynchronous assertion and release after two
        edges, bypassed when ``scan_mode`` is 1
    * - ``mtu_clock_gate``
-     - ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``
+     - ``ICGx1_ASAP7_75t_R`` with a test enable input
+
+Two clock gates are used, both in the clk domain of the ring unit. One clocks
+the live rule and region set, which changes only on a copy, and the other the
+status snapshot. Their test enable is driven by ``scan_mode``, because the
+ring unit has no ``scan_en`` input, so both gates are open throughout test.
 
 2. Function
 ===========
@@ -121,7 +121,8 @@ wrappers in the following table.
 
 A bundle is one transfer on the trace port. It holds four 96-bit slots, slot 0
 being the oldest. A slot with its valid bit clear is ignored and gives no
-record, and a bundle without any valid slot is accepted and produces nothing.
+record. A bundle without any valid slot is accepted, takes a bundle slot and
+commits like any other, but produces nothing.
 Loads and stores are memory operations, so a bundle carries up to four of
 them.
 
@@ -186,8 +187,9 @@ is taken from the first of these sources that holds it:
    committed or not,
 3. the bank, with the contents of its write buffer overlaid.
 
-A store with result operation 0, or a store that matches no region, writes no
-nibble and is not a source for later loads.
+The old tag of a store is found in the same way as the tag of a load. A store
+with result operation 0, or a store that matches no region, writes no nibble.
+Its store-queue entry is not matched by later accesses and is not drained.
 
 2.3 Rules
 ---------
@@ -255,9 +257,12 @@ it writes nothing.
 Accesses of one bundle in one 128-byte data block (equal data address bits
 47:7) always share a metadata line, because the region bounds are aligned to
 128 bytes and the shift is at least 2. They travel as one request with up to
-four nibble positions, and the merge is decided at E1 from the data addresses,
-before translation. Accesses in different blocks travel as separate requests
-even when a shift above 2 puts them in one line. A bundle whose memory
+four nibble positions. The merge is decided from the data addresses at the
+trace port, before translation, and registered at E0 with the bundle.
+Position *p* of a request always carries the access of slot *p*, so a request
+uses the positions of the slots it serves. Accesses in different blocks travel
+as separate requests even when a shift above 2 puts them in one line. Requests
+are numbered in the order of their lowest slot. A bundle whose memory
 operations fall in one or two blocks issues in one cycle. Three or four blocks
 take a second issue cycle.
 
@@ -281,7 +286,11 @@ as follows:
 
 A bus record is written for each failed eviction and each failed drain. The
 records of one bundle appear in slot order and bundles in program order. Bus
-records are inserted between bundles in the order the errors arrive.
+records are inserted between bundles. A pending bus record is written before
+the head bundle commits, and a failed eviction goes before a failed drain.
+Failed evictions wait in a queue of four lines in the order their responses
+arrive, and failed drains are reported from the head of the store queue, in
+program order.
 
 2.6 Configuration
 -----------------
@@ -289,18 +298,57 @@ records are inserted between bundles in the order the errors arrive.
 The pipeline uses the live set of rules and regions in the clk domain. The
 ring writes a shadow set in the ring_clk domain. A write to the apply register
 copies the whole shadow set into the live set. The copy is made only when the
-engine is idle, which means that no bundle is between E0 and E8, no lookup or
-drain is outstanding at a bank and the store queue is empty. When a transfer
-request reaches the clk domain, ``trace_ready`` is held low, the pipeline
-drains, and the set is copied in one clk cycle. Each bundle therefore uses
-one complete set, and a bundle accepted before the copy uses the old one.
+engine is idle, which means that the trace port is closed, no bundle is
+between E0 and E8, the spine queues are empty and the store queue is empty,
+so no lookup or drain is outstanding at a bank. The whole set is then copied
+in one clk cycle. Each bundle therefore uses one complete set, and a bundle
+accepted before the copy uses the old one.
+
+An apply runs through the steps in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Step
+     - Domain
+     - Event
+   * - 1
+     - ring_clk
+     - The node takes the apply frame, clears ``shadow_dirty`` and raises
+       the transfer request. Flag bit 0 is set from this edge.
+   * - 2
+     - clk
+     - The request arrives through ``mtu_sync``. The clk side enters its
+       wait state and raises ``cfg_hold`` at the same edge, so
+       ``trace_ready`` falls at the next edge.
+   * - 3
+     - clk
+     - Once the engine is idle, the live set is loaded in one cycle and the
+       acknowledge is raised. ``cfg_hold`` falls at the same edge.
+   * - 4
+     - both
+     - The ring side sees the acknowledge and drops its request, and the clk
+       side then drops the acknowledge. Flag bit 0 clears when the ring side
+       sees the acknowledge low.
+
+A simulation of the ring unit with its idle input held high showed the copy
+about 4 ns after the ring_clk edge that took the apply frame, which is two
+clk edges of synchronizer, one for the wait state and one for the copy. In
+the engine the trace port must close first and the idle state is registered,
+which adds two clk cycles, so an idle engine copies about 6.5 ns after that
+edge (estimate). The live set has no reset.
+``cfg_hold`` is set by ``rst_n`` and stays high until a copy has replaced every
+field of the live set, so the live set is not used before it is defined.
 
 A ring-domain flag ``shadow_dirty`` is set by any shadow write and cleared
 when an apply command is taken. After ``rst_n`` alone the clk domain has no
-live set and requests a reload. The reload is answered at once when
-``shadow_dirty`` is clear and otherwise at the next apply. ``trace_ready``
-stays low until the set has arrived, so a half-written shadow set does not
-become live.
+live set, and the flag that reports a loaded live set is low. The ring side
+sees that flag through ``mtu_sync`` and starts a reload, which copies the
+shadow set in steps 2 to 4, at once when ``shadow_dirty`` is clear and no
+shadow write is taken in the same cycle. Otherwise the next apply serves as
+the reload. ``trace_ready`` stays low until the set has arrived, so a
+half-written shadow set does not become live.
 
 Frames that address the shadow set or the apply register while a transfer is
 in flight are passed on with their not-taken flag set and their data
@@ -324,22 +372,27 @@ table.
      - Stage
      - Place
    * - E0
-     - Trace register, taken when ``trace_valid`` and ``trace_ready`` are high
+     - Trace register with a one-bundle skid. The request plan (memory
+       operations, same-block merge, request index of each slot) is formed
+       from the port and registered with the bundle.
      - west column
    * - E1
-     - Split into memory operations, same-line merge, bundle slot
-       allocation, store-queue reservation
+     - Issue register with the lanes of this issue cycle, bundle slot
+       allocation, store-queue reservation, region compare and base
+       subtraction for both lanes
      - west column
    * - E2
-     - Region match, shift and offset, bank select, store-queue line and
-       nibbles written, credit check
+     - Shift and offset, line address and bank, store-queue line and nibbles
+       written
      - west column
    * - E3
-     - Per-bank request queue of two entries
+     - Per-bank request queue of two entries, written after the issue check
+       on the E2 register (bank credit and queue room)
      - spine, next to its partition
    * - E4
-     - Partition input register
-     - partition
+     - Partition input register, youngest-older store choice written into
+       the bundle slot
+     - partition, west column
    * - E5
      - SRAM access
      - partition
@@ -348,27 +401,37 @@ table.
        register
      - partition
    * - E7
-     - Response into the bundle slot, head slot read, youngest-older store
-       select, rule words read by class
+     - Response into the bundle slot and the head register, rule words,
+       register tags and chosen store-queue tags read
      - spine, west column
    * - E8
-     - Merge of store-queue, same-bundle and bank tags per nibble, four
-       chained rule evaluations, violation queue write
+     - Late tags per nibble, four chained rule evaluations, commit,
+       violation queue write
      - west column
 
 No stage from E3 to E7 stalls. Flow control uses registered credits for the
-bank queues, the bundle slots and the store-queue entries (section 6). Each
-lane writes the E3 queue of its bank directly, so two requests to one bank are
-both taken at one edge and the second is served a cycle later. A bundle that
-needs a second issue cycle sends its third and fourth requests one cycle after
-the first two. ``trace_ready`` is then held low for one cycle, decided from
-the E0 register, so that no accepted bundle waits for issue.
+bank queues and registered counts for the bundle slots and the store-queue
+entries (section 6). Each lane writes the E3 queue of its bank directly, so
+two requests to one bank are both taken at one edge and the second is served
+a cycle later. Lookups take their credits first and enter the queue ahead of
+a drain of the same cycle, so a drain does not delay a lookup. A bundle that
+needs a second issue cycle sends its third and fourth requests one cycle
+after the first two. ``trace_ready`` is then held low for one cycle, decided
+from the E0 register, so that no accepted bundle waits for issue.
+
+The youngest older store of each operation and nibble is chosen in the cycle
+from E3 to E4 and kept in the bundle slot. The choice is made this late so
+that a load in the first issue cycle also sees a lower-slot store of the same
+bundle that issues in the second cycle, whose line is written one edge later.
+This case arises when a shift above 2 puts two data blocks into one nibble.
+At E7 the chosen entry's tag is read. When the entry belongs to a lower slot
+of the same bundle, or to the bundle that commits at that edge, E8 takes the
+result of that slot instead (rule 6).
 
 The E8 cone is the critical path of the top and must close in LVT. It holds
-only the tag read of the selected store-queue entries, the per-nibble merge,
-the four chained rule steps and the queue write. The forwarding compare of
-each load against every older store, committed or not, is complete before E8,
-because entries are reserved at E1 and receive their line and nibbles at E2.
+only the late tags from the bundle committed at the previous edge and from
+lower slots, the four chained rule steps and the queue write. All compares
+against the store queue and the register file reads are complete before E8.
 
 3.2 Hit latency
 ---------------
@@ -400,19 +463,32 @@ A bundle whose second issue cycle sends two requests to one bank commits at
 E10. The first condition excludes it, and so it is not held to the bound.
 After a miss with a continuous trace the nine bundle slots fill, and each
 bundle accepted once the missing bundle has committed takes 9 cycles
-(section 6.1). These bundles qualify.
+(section 6.1). These bundles qualify. A hit bundle accepted before the
+missing bundle has committed is in flight behind it and waits for it at E8.
+It does not qualify, because the bound would otherwise fail by design, with a
+latency of 10 behind a miss in another bank (section 13.2).
 
 3.3 Trace ready
 ---------------
 
-``trace_ready`` is low in each of the following cases:
+``trace_ready`` is a registered readiness, cleared for one cycle after a
+bundle that needs a second issue cycle has entered E0. The registered part is
+high only when all of the following hold for the state after the coming edge:
 
-* during reset, the bank walk and the reload,
-* while the ring holds the intake for a transfer (``cfg_hold``),
-* for one cycle after accepting a bundle that needs a second issue cycle,
-* when no bundle slot or no store-queue entry would be free for the bundle,
-* when a request at E2 lacks its bank credit or room in its E3 queue, in
-  which case E0 to E2 hold.
+* every bank has returned a credit since ``rst_n``, so the walk and the reset
+  of the top are over,
+* ``cfg_hold`` is low, so the live set is loaded and no transfer is waiting,
+* the skid register is empty,
+* more bundle slots are free than bundles wait in E0 and in the skid,
+* more store-queue entries are free than the stores of the bundles in E0 and
+  in the skid.
+
+The counts include the slots and entries freed at that edge, and the check
+keeps one slot and one entry in hand for a bundle accepted at the following
+edge. When a request in E2 lacks its bank credit or room in its E3 queue, E0
+to E2 hold, the skid takes the bundle accepted in that cycle, and
+``trace_ready`` then falls. A bundle with more stores than free entries waits
+in E0.
 
 3.4 Throughput
 --------------
@@ -504,40 +580,105 @@ derated access, which leaves about 940 ps after uncertainty and setup for the
 5. Ordering and misses
 ======================
 
-5.1 Rules
----------
+5.1 Partition operation
+-----------------------
 
-A bank serves its requests in arrival order and blocks on a miss. A lookup
-that misses stays at the head of the bank FIFO. The miss handler captures the
-victim from the same array read, writes it back when it is dirty, requests
-the fill, writes the filled line, and the lookup then runs again and hits.
-Other banks continue, and their responses wait in the bundle queue until the
-head bundle commits.
+A request enters the partition input register at E4 and is held in a FIFO
+until it completes. The input register and the FIFO together hold at most six
+requests, which the credits of section 6.3 enforce. When the FIFO is empty,
+the request in the input register issues directly. The bank serves its
+requests in arrival order, one array access per cycle. The single array port
+is shared in the order of priority given in the following table.
 
-A store, like a load, performs a lookup for its old tag. Its new tag
-is written into its store-queue entry at commit, and the entry drains to its
-bank after commit, in program order. The following rules keep each load equal
-to the youngest older store of each of its nibbles.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Priority
+     - User
+     - Condition
+   * - 1
+     - Tag walk
+     - After ``rst_n``, one set per cycle for 256 cycles
+   * - 2
+     - Fill write
+     - In the cycle after the fill data has been registered
+   * - 3
+     - Forced write-back
+     - The write buffer is full and a line is waiting to be written
+   * - 4
+     - Next request
+     - No miss is being handled
+   * - 5
+     - Write-back
+     - Any cycle that no request uses
+
+A lookup that hits is answered at E6 with the nibbles of its positions, taken
+from the write-buffer line of the same address when there is one, and
+otherwise from the hitting way. A drain that hits merges its nibbles into the
+write-buffer line of its address. When there is none, it takes a free line,
+which receives the full line read from the array with the new nibbles. When
+the buffer is full and holds no line of its address, the drain runs again
+from the head of the FIFO. A write-back writes the whole line and a valid,
+dirty tag word into the way it came from, and frees the buffer line.
+
+A lookup or drain that misses blocks its bank. Requests issued behind it are
+dropped and issued again from the head. The victim is the first invalid way
+of the set, or the pseudo-LRU way when all four are valid. The pseudo-LRU
+state is a three-bit tree per set, updated by every hit and every fill. The
+way of the most recent access to a set is never the victim, provided that
+access completed at least four cycles before the missing request reached the
+array. A dirty victim is
+sent for write-back first, and the fill is requested only after
+``evict_done``. A clean victim is replaced at once. The fill data is
+registered on arrival and written into the victim way in one cycle. A lookup
+then runs again and hits. A drain that missed has its nibbles merged into the
+fill data, the line is written dirty, and the drain is answered at the fill
+write without running again.
+
+Each request is counted once, either as a hit when it completes or as a miss
+when its first array read misses. The run after a fill is not counted, so
+hits and misses add up to the requests served.
+
+5.2 Ordering rules
+------------------
+
+A store, like a load, performs a lookup for its old tag. Its new tag is
+written into its store-queue entry at commit, and the entry drains to its
+bank after commit, in program order, one entry per cycle. Other banks
+continue while one bank waits on a miss, and their responses wait in the
+bundle queue until the head bundle commits. The following rules keep each
+load equal to the youngest older store of each of its nibbles.
 
 1. A store-queue entry is released once its bank has reported the merge and
-   all bundles that issued a request before the drain was issued have
-   committed. Requests issued after the drain reach the bank behind it and
-   see the merge.
+   the youngest bundle that sent a lookup to the same bank before the drain,
+   or at the same edge, has committed. Only such a lookup can have chosen the
+   entry and read the bank without the merge. Lookups issued later reach the
+   bank behind the drain and see the merge.
 2. A write-buffer line is released only after its array write and after all
-   lookups that read the array before that write have passed E6.
+   lookups that read the array before that write have passed E6. The rule
+   counts lookups only, so a drain waiting at E6 for a free line cannot hold
+   back the release it waits for.
 3. A victim held in the write buffer takes that line's nibbles, is written
-   back dirty and releases the write-buffer line before the fill writes the
-   way.
-4. A drain that misses allocates the line through the miss handler and
-   merges its nibbles into the filled data.
+   back dirty, and releases the write-buffer line when it is chosen, before
+   the fill writes the way.
+4. A drain takes a write-buffer line only after it hits. A drain that misses
+   allocates the line through the miss handler and merges its nibbles into
+   the filled data, so a failed fill leaves it nothing to give back.
 5. A bank requests no fill while one of its evictions is unacknowledged,
-   because AXI does not order a read after a write.
+   because AXI does not order a read after a write. The rule holds from the
+   moment the victim is chosen.
 6. Within a bundle, an access takes the tag of an older store in a lower slot
    before the store queue and the bank.
 7. A drain or fill writes the two data macros and the tag macro of the way in
    one cycle.
 
-5.2 Bus errors
+The tag of a store-queue entry is written only at commit and is kept after the
+entry is released. A load whose request reached the bank after the drain can
+have chosen an entry that is released at the edge of its E7 read, and that
+read is correct only because the tag is still there.
+
+5.3 Bus errors
 --------------
 
 An AXI response with ``resp[1]`` set is an error. The outcome of each error
@@ -551,15 +692,16 @@ is given in the following table.
      - Bank and top
      - Record
    * - Fill for a lookup
-     - The bank writes the tag word of the victim way invalid in all three
-       macros of the way, then answers the lookup with ``rsp_error`` and all
-       tags 0. A dirty victim has already been written back, so no data is
-       lost.
+     - The bank writes the victim way invalid (tag word and data 0) in all
+       three macros of the way, then answers the lookup with ``rsp_error``
+       and all tags 0. A dirty victim has already been written back, so no
+       data is lost.
      - Instruction record with bit 30 set for each access of the request
    * - Fill for a drain
-     - The bank discards the drain's nibbles, frees its write-buffer claim
-       and answers with ``rsp_store_done`` and ``rsp_error``. The top frees
-       the store-queue entry by rule 1.
+     - The victim way is written invalid in the same way. The bank discards
+       the drain's nibbles and answers with ``rsp_store_done`` and
+       ``rsp_error``. No write-buffer line was taken (rule 4). The top frees
+       the store-queue entry when the bus record is written.
      - Bus record, source drain, with the store's instruction identifier
    * - Eviction
      - The line is already replaced in the bank. The AXI manager reports the
@@ -568,18 +710,6 @@ is given in the following table.
 
 A line that always fails therefore cannot hang a bank, and the store whose
 drain failed is lost and reported.
-
-5.3 Protocol models
--------------------
-
-Two Murphi models check the messages between bank and L2
-(``bank_messages``) and the commit pipeline (``commit_pipeline``) at the
-smallest size at which requests collide. They are run by ``make model``
-outside CI. The message model treats a message that a state does not expect
-as an error and includes an L2 that fails one line forever. Both models check
-ownership, data, order and freedom from deadlock. Their sizes, results and
-the decisions taken in writing them are recorded in the notes kept with the
-models.
 
 6. Credit loops
 ===============
@@ -590,7 +720,7 @@ edge at which the same credit can be taken again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 26 14 26
+   :widths: 20 12 28 12 28
 
    * - Pool
      - Size
@@ -600,18 +730,18 @@ edge at which the same credit can be taken again.
    * - Bundle slots
      - 9
      - E1, commit at E8
-     - 8
-     - 8
+     - 9
+     - 9 at one bundle per cycle
    * - Store-queue entries
      - 16
      - E1, release by rule 1
-     - about 14
-     - 14 at one store per bundle, 28 at two
+     - 15
+     - 15 at one store per bundle, about 30 at two
    * - Bank credits
      - 6 per bank
-     - E3 write, ``req_credit`` back in the spine
-     - 5 to 6
-     - up to 6 at one request per cycle to one bank
+     - E3 write, credit counted again
+     - 6
+     - 6 at one request per cycle to one bank
    * - Violation queue
      - 8 records
      - E8 write, port handshake
@@ -621,57 +751,89 @@ edge at which the same credit can be taken again.
 6.1 Bundle slots
 ----------------
 
-A slot is taken at E1 and freed when its bundle commits at E8. A slot freed
-at an edge is taken again at the next edge by the bundle accepted at the
-freeing edge. At one bundle per cycle eight slots are therefore in use, and
-the ninth slot absorbs a bundle that commits at E9.
+A slot is taken at E1 and freed when its bundle commits at E8, seven edges
+later. Because ``trace_ready`` is registered (section 3.3), the slot freed at
+an edge is counted for a bundle accepted at the next edge, which takes it at
+its own E1. The loop is therefore 9 cycles. At one bundle per cycle seven
+slots hold bundles between E1 and E8, one is kept for the bundle in E0 and one
+for the bundle accepted at the next edge, so nine slots sustain one bundle
+per cycle. That keeps two lookups per cycle when each bundle carries
+two memory operations. A commit that is one cycle late costs one cycle at the
+trace port.
 
 When the head bundle waits on a miss and the trace continues, the queue fills.
 Once the missing bundle commits, each new bundle enters behind eight waiting
 bundles that commit one per cycle, so its latency equals the number of slots.
 Nine slots keep this latency at the bound of 9, whereas ten slots would give
-10 for as long as the trace stays continuous. Nine slots sustain one bundle
-per cycle over a 9-cycle loop, which keeps two lookups per cycle when each
-bundle carries two memory operations. The request identifier carries the slot
-number in 4 bits.
+10 for as long as the trace stays continuous. The request identifier carries
+the slot number in 4 bits.
 
 6.2 Store-queue entries
 -----------------------
 
-An entry is reserved at E1 (edge T+1 for a bundle accepted at T) and receives
-its new tag at commit (T+8). At the earliest the drain is written into its E3
-queue at T+9, reaches the bank at T+10 and is reported done at E7 of the
-drain, T+13. The youngest bundle that issued a request before or with the
-drain was accepted at T+6 and commits at T+14, so the entry is released at
-T+14 and can be reserved again at T+15. The loop is about 14 cycles. At one
-store per bundle and one bundle per cycle 14 entries are in use, so 16 entries
-leave two cycles for a drain that waits on a busy bank.
+The life of an entry of a store in a bundle accepted at edge T is given in the
+following table, for a drain that finds its bank free.
 
-Two stores in each bundle at two lookups per cycle would need about 28
-entries at this loop. With 16 entries such a stream is limited to about 1.1
-stores per cycle unless entries are released sooner, for example by
-allocating them at commit. The design keeps 16 entries reserved at E1. The
-testbench measures this case in its ``two_stores`` run, and the item stays
-open if the run misses 2.0.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Event
+   * - T+1
+     - Entry reserved (E1)
+   * - T+2
+     - Line, nibbles and write flag stored (E2)
+   * - T+8
+     - New tag written at commit, entry ready to drain
+   * - T+9
+     - Drain written into the E3 queue of its bank
+   * - T+12
+     - Bank reports the merge (E6 of the drain)
+   * - T+13
+     - Report registered in the store queue
+   * - T+14
+     - Entry released. The youngest bundle that can have sent a lookup to
+       the same bank at the drain's edge was accepted at T+6 and commits at
+       this edge.
+   * - T+16
+     - Entry reserved again by a bundle accepted at T+15
+
+The loop is 15 cycles. At one store per bundle and one bundle per cycle 13
+entries are reserved, and the readiness check keeps one for the bundle in E0
+and one in hand, so 16 entries leave one entry for a drain that waits on a
+busy bank.
+
+Two stores in each bundle at two lookups per cycle would need about 30
+entries at this loop. The store queue also drains only one entry per cycle,
+so such a stream is limited to one store per cycle, that is one bundle every
+two cycles and one lookup per cycle, whatever the number of entries. The
+``two_stores`` run of the testbench measured 1.000 lookups per cycle, so
+second-review case 3 is open. Closing it needs a second drain per cycle and
+either more entries or an earlier release, for example by allocating entries
+at commit.
 
 6.3 Bank credits
 ----------------
 
 Each bank holds six request entries (its input register and FIFO). After
 ``rst_n`` the top holds no credit for a bank. When the walk ends, the bank
-pulses ``req_credit`` six times, one per cycle, and afterwards once for each
-freed entry. A credit taken at the E3 write (edge a) returns as follows: the
-request enters the bank input register at a+1, leaves the FIFO for the SRAM
-access at a+2, the bank registers ``req_credit``, the spine registers the
-pulse at a+3, and the credit counts again for the E2 check ahead of edge a+5.
-A bank that frees the entry at E6 instead adds one cycle. A bank serves at
-most one request per cycle, so six credits cover the longer loop at its full
-rate. At two lookups per cycle spread over eight banks each bank sees 0.25
-requests per cycle, and the credits limit only bursts into one bank.
+pulses ``req_credit`` six times, one per cycle, the first about 258 cycles
+after the release of the reset. Afterwards it pulses once for each request
+that completes, at the E6 edge of a hit, or at the fill write when the miss
+handler answers the request. A credit taken at the E3 write (edge a) returns
+as follows: the request enters the bank input register at a+1, accesses the
+array at a+2, completes and launches ``req_credit`` at a+3, the spine
+registers the pulse at a+4 and adds it to the count at a+5, and the credit is
+taken again at a+6. A bank serves at most one request per cycle, so six
+credits carry one request per cycle into one bank. At two lookups per cycle
+spread over eight banks each bank sees 0.25 requests per cycle, and the
+credits limit only bursts into one bank and banks that wait on a miss.
 
 The E3 queue holds two entries and passes one request per cycle to its bank.
-The credit check at E2 also counts the room in the E3 queue, so the queue
-cannot overflow when both lanes and a drain address one bank.
+The issue check also counts the room in the E3 queue, because the credits do
+not bound that queue, so it cannot overflow when both lanes and a drain
+address one bank.
 
 6.4 Violation queue
 -------------------
@@ -680,10 +842,12 @@ The violation queue holds eight records, takes up to four per cycle at E8 and
 gives one per cycle to the port. The port therefore sustains one record per
 bundle at one bundle per cycle. The queue is not an intake credit, since
 covering four records for each of nine bundles in flight would take 36
-entries. Instead, commit stalls at E8 while the queue has less room than the
-head bundle has records. The bundle queue absorbs the stall, and the intake
-stops once no slot is free. Eight entries let a bundle of four records commit
-behind a backlog of four.
+entries. Instead, the head bundle commits only when the queue holds at most
+four records before the edge, whatever the number of records the bundle
+writes, so ``viol_ready`` and the record-valid bits stay out of the E8 commit
+decision. A pending bus record is written first, when the queue holds at most
+seven records, and the commit waits for it. The bundle queue absorbs a stall,
+and the intake stops once no slot is free.
 
 7. Resets
 =========
@@ -698,7 +862,10 @@ reset or none, because the scan flip-flops of the kit have no asynchronous
 reset. The partitions receive the synchronized ``rst_n`` from the top. The
 synchronized clk reset also gates the AXI valid and ready outputs
 combinationally, so they drop as soon as ``rst_n`` falls. ``scan_mode``
-bypasses both synchronizers.
+bypasses both synchronizers. The live set and the status snapshot register
+have no reset. The live set is not used before a copy has replaced it
+(section 2.6), and the snapshot register must hold still while the ring side
+may read it.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``trace_ready``, ``viol_valid`` and all AXI valids and readies are low during
@@ -732,7 +899,7 @@ table.
      - Cleared, outstanding transfers forgotten
      - Kept
    * - Live set
-     - None until the reload
+     - Not reset, unused until the reload has replaced it
      - Kept
    * - Shadow set and ``shadow_dirty``
      - Kept
@@ -768,9 +935,9 @@ domain leaves reset. The reset set is then answered at once, since
 ``shadow_dirty`` is clear.
 
 When both resets are asserted together, all of the above applies. The clk
-domain reloads the reset set after its walk, so the engine starts with all
-rules zero and all regions disabled. The order in which the two resets are
-released is free.
+domain reloads the reset set once the ring domain has left reset, so the
+engine starts with all rules zero and all regions disabled. The order in
+which the two resets are released is free.
 
 7.3 Minimum lengths
 -------------------
@@ -791,9 +958,6 @@ that they must clear.
    * - One edge with the synchronous reset low
      - 1
      - 1
-   * - Reset register at the partition input
-     - 1
-     - none
    * - Synchronizers without reset flushed of levels from the other domain
      - 2
      - 2
@@ -804,8 +968,9 @@ that they must clear.
      - **8**
      - **4**
 
-The first four rows add up, and the handshake row stands alone. The longer
-of the two sets the minimum. For ``rst_n`` the rows add up to 5 cycles, but
+The first three rows add up, and the handshake row stands alone. The longer
+of the two sets the minimum. The partitions take the synchronized reset
+directly, so they add no row. For ``rst_n`` the rows add up to 4 cycles, but
 the clk side of each transfer must drive its handshake outputs low long
 enough for a ring_clk edge to sample them. A pulse of 8 clk cycles lasts one
 ring_clk period (10 ns), and the synchronizer release adds two more clk
@@ -813,6 +978,10 @@ edges, so that sample is certain. For ``ring_rst_n`` the rows add up to 4
 ring_clk cycles (32 clk cycles), which is far longer than the clk side needs
 to see the handshake outputs of the ring side low. The same lengths apply
 when both resets are asserted together.
+
+The units need less. Simulations of the units passed with ``rst_n`` low for 2
+clk cycles and ``ring_rst_n`` low for 1 ring_clk cycle, so the
+specification's figures keep a margin.
 
 8. Clocks
 =========
@@ -836,7 +1005,8 @@ The clocks and modes are given in the following table.
        crossing.
    * - ``ring_clk``
      - 10 ns
-     - Ring node, shadow set and status snapshot, asynchronous to ``clk``
+     - Ring node, shadow set and the ring-side copy of the status snapshot,
+       asynchronous to ``clk``
 
 In the functional mode (``func``) ``scan_en`` and ``scan_mode`` are 0. In
 the shift mode (``shift``) both clocks run at 10 ns with ``scan_en`` and
@@ -859,13 +1029,15 @@ only when the synchronized request is seen.
      - ring_clk to clk
      - Four-phase request and acknowledge, data held while the request is
        high
-   * - Reload request
+   * - Live set loaded
      - clk to ring_clk
-     - Level through ``mtu_sync``
+     - Level through ``mtu_sync``. The ring side starts a reload while it
+       is low.
    * - Status snapshot
      - clk to ring_clk
      - Four-phase request and acknowledge, data held while the request is
-       high
+       high. A new snapshot starts when the previous handshake has ended,
+       about every 6 ring_clk cycles in simulation.
    * - ``rst_n``, ``ring_rst_n``
      - port to domain
      - ``mtu_reset_sync``
@@ -899,16 +1071,17 @@ the following table.
      -
 
 The route to a partition pin runs 160 um from the south edge to the spine
-centre and up to 224 um along the spine. The top's own flip-flops are
-balanced against the partition sinks and not against the partition clock
-pins, so that the skew limit holds across the hierarchy. The far corners of
-the two columns lie about 640 um of route from the ``clk`` pin and are
-reached within the same 550 ps. Each tree is built to half of the skew limit (50 ps).
-Macro clock pins are timed with the typical-only model, so their insertion
-figures are estimates.
+centre and up to 224 um along the spine. The top's own flip-flops are balanced
+against the partition sinks and not against the partition clock pins, so that
+the skew limit holds across the hierarchy. The far corners of the two columns
+lie about 640 um of route from the ``clk`` pin and are reached within the same
+550 ps. Each tree is built to half of the skew limit (50 ps). Macro clock pins
+are timed with the typical-only model, so their insertion figures are
+estimates.
 
-``ring_clk`` drives only the ring logic at the south-west corner. Clock gates
-are used only where a large register group has a clear enable.
+``ring_clk`` drives only the ring logic at the south-west corner. The only
+clock gates are the two of the ring unit (section 1.1), in the clk domain at
+the same corner.
 
 9. Floorplan
 ============
@@ -951,10 +1124,14 @@ the regions in the following table.
 
 The width is 26 + 4 x 140 + 3 x 10 + 24 = 640 um and the height is
 4 + 136 + 40 + 136 + 4 = 320 um. The plain channels stay below the 12 um
-limit of the specification. The west-column units, 12,500 cells of the
-estimate, fill between a fifth and a third of the column's 8,100 um² at the
-cell mix of section 9.2 (estimate). That leaves room for the repeaters of the
-trace and violation buses.
+limit of the specification. The column widths were set from the planned
+sizes, with the west-column units at 12,500 cells. The first synthesis puts
+these units at 60,485 cells, of which 7,549 are flip-flops (section 12). At
+the cell mix of section 9.2 they need about 7,500 um², which would fill 93% of
+the column's 8,100 um² and leave no room for the repeaters of the trace and
+violation buses. At 53% they need about 14,200 um², a column of about 46 um.
+The west column, and with it the outline, must therefore be widened unless
+the reductions of section 12 bring the units back toward the plan (estimate).
 
 Top signals route on M2 to M7, and only M7 crosses the partitions. M8 and M9
 carry power only. The pins are placed as given in the following table.
@@ -1025,8 +1202,8 @@ port registers, the miss handler, the pseudo-LRU state and the rest of the
 write buffer. Partitions route on M1 to M6.
 
 The partition size follows from the macro areas and the utilization target
-of 53%, counted as cells, taps and macros over the core. The derivation is
-given in the following table (estimate until the first synthesis).
+of 53%, counted as cells, taps and macros over the core. The planning
+derivation is given in the following table (estimate).
 
 .. list-table::
    :header-rows: 1
@@ -1060,7 +1237,9 @@ given in the following table (estimate until the first synthesis).
 The average of 0.09 um² lies between a NAND2xp5 (0.058 um²) and an AO22x1
 (0.131 um²). The width of 140 um is set by the four macro columns and the two
 channels, so the height is 19,030 / 140 = 136 um. The channels and the strip
-hold about 10,500 um², of which the cells use about 30%.
+hold about 10,500 um², of which the cells use about 30%. The flow sizes the
+core height from the synthesized cell area at each run, at the same target,
+so the outline follows the size of section 12.
 
 The partition has 466 signal pins on its 140 um north edge, about 0.3 um
 apart, which on M5 (48 nm pitch) leaves six tracks for each pin.
@@ -1152,49 +1331,153 @@ following table.
    * - Chains
      - Domain
      - Place
-     - Flip-flops (estimate)
+     - Flip-flops
    * - 0 to 31
      - clk
      - Four in each partition
-     - about 3,700 per partition
+     - about 3,700 per partition (plan)
    * - 32 to 42
      - clk
      - Top
-     - about 10,000
+     - about 10,800 (unit synthesis)
    * - 43
      - ring_clk
      - Top, ring logic
-     - about 1,100 to 1,250
+     - about 1,090 (from the RTL)
 
-Four chains carry up to 6,000 flip-flops in a partition and eleven carry up
-to 16,500 at the top. The ring domain holds the shadow set (864 bits when only
-the defined rule bits are kept), the status snapshot and the frame register,
-so it fits one chain. ``scan_mode`` bypasses the reset synchronizers, so the
-resets are controlled from their ports during test. The kit's scan flip-flop
-has only an inverted output, so data may be inverted along a chain.
+Four chains carry up to 6,000 flip-flops in a partition and eleven carry up to
+16,500 at the top. The top units have 11,875 flip-flops in their synthesis
+(section 12). About 1,090 of them are in the ring_clk domain: the shadow set
+(864 bits, only the defined rule bits are kept), the ring-side copy of the
+status snapshot (161 bits), the frame register (49 bits) and the handshake
+flip-flops. The rest, about 10,800, fill the eleven clk chains to about 980
+each, and the ring domain fits one chain. ``scan_mode`` bypasses the reset
+synchronizers, so the resets are controlled from their ports during test. The
+kit's scan flip-flop has only an inverted output, so data may be inverted
+along a chain.
 
 12. Sizes and margins
 =====================
 
-The size estimates are 21,000 cells for each partition and 17,000 for the top
-(the units of section 1.1 add up to 17,500), 185,000 in all. The first
-synthesis replaces them, and the partition outline is then resized to hold
-53%.
+12.1 Cell counts
+----------------
 
-The write-buffer depth ``WB_DEPTH`` moves the partition size the most. It is
-8, and any value from 4 to 12 is allowed. One line costs 194 flip-flops (128
-data bits, a 32-bit nibble mask, a 33-bit line address and a valid bit) and
-its compare and overlay logic, about 100 um² in all. The range from 4 to 12
-therefore moves the partition by about ±400 um², or about 5 um of height at
-53%, and the flip-flops from about 2,900 to 4,500, which the four chains still
-hold. The throughput does not depend on the depth, because a drain that finds
-the buffer full waits at the bank while other banks continue.
+The plan estimated 21,000 cells for each partition and 17,000 for the top's
+own logic, 185,000 in all. The first synthesis corrects these figures. The
+counts of the top units are given in the following table, from a flat Yosys
+synthesis of each unit with ABC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Planned cells
+     - Cells
+     - Flip-flops
+   * - Bundle queue
+     - 4,000
+     - 21,093
+     - 3,663
+   * - Policy
+     - 2,500
+     - 15,620
+     - 1,249
+   * - Store queue
+     - 2,500
+     - 13,744
+     - 1,479
+   * - Crossbar
+     - 2,000
+     - 8,069
+     - 1,224
+   * - Translation
+     - 1,500
+     - 5,192
+     - 235
+   * - Intake
+     - 2,000
+     - 4,836
+     - 923
+   * - AXI manager
+     - 1,500
+     - 2,964
+     - 772
+   * - Register ring
+     - 1,500
+     - 5,344
+     - 2,330
+
+The units were synthesized one at a time, so their sum differs from the count
+of the whole top. The top's own logic comes to 73,034 cells in a flat Yosys
+synthesis with ABC and to 107,151 cells in the flow's synthesis, which is
+hierarchical, keeps the partitions as black boxes and runs without ABC
+(``SYNTH_ARGS`` = ``-noabc``). The partition comes to 21,464 cells at
+``WB_DEPTH`` 6 in the flow's synthesis (section 12.2).
+
+The top is over its planned size by a factor of four in the flat synthesis,
+against a locked limit of 34,000 cells of which the size check allows 1.5
+times (51,000). The size check therefore stays open. The main contributors
+are the following:
+
+* the nine bundle slots of 365 bits each, with the head register,
+* the 16 store-queue entries with their forwarding comparators for four
+  operations and two nibbles each,
+* the eight 4-bit read ports of the register tags (``rs1`` and ``rs2`` of four
+  slots),
+* the violation queue with four write ports,
+* the shadow and live configuration of 864 bits each,
+* the lack of an enable flip-flop in the library, so that every held bit
+  costs a multiplexer in front of its flip-flop.
+
+The size can be reduced by clock gates for each bundle slot, which replace
+the hold multiplexers of the slot's 365 flip-flops, and by narrower slot
+fields. The west column of section 9.1 is sized for the planned figures and
+follows whichever reduction is made.
+
+12.2 Write-buffer depth
+-----------------------
+
+The write-buffer depth ``WB_DEPTH`` moves the partition size the most. Any
+value from 4 to 12 is allowed, and the RTL sets 6, which the top uses without
+an override. One line holds 164 flip-flops (128 data bits, a 33-bit line
+address, a 2-bit way and a valid bit) with its compare and overlay logic. The
+depth was chosen as the one whose synthesized partition lies nearest the
+planned 21,000 cells, from the counts in the following table (flow
+synthesis, ``-noabc``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``WB_DEPTH``
+     - Cells
+     - Against 21,000
+   * - 4
+     - 19,742
+     - -1,258
+   * - 5
+     - 20,262
+     - -738
+   * - 6
+     - 21,464
+     - +464
+   * - 8
+     - 24,090
+     - +3,090
+
+The throughput does not depend on the depth, because a drain that finds the
+buffer full runs again at its own bank while a write-back frees a line and
+other banks continue.
+
+12.3 Margins
+------------
 
 The main margins are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 60
 
    * - Item
      - Margin
@@ -1202,11 +1485,14 @@ The main margins are listed in the following table.
      - 8 cycles against 9, spent only by a second issue cycle or a same-bank
        pair
    * - Bundle slots
-     - 9 against 8 in use
+     - 9, all used at one bundle per cycle, so a late commit costs a cycle
    * - Store-queue entries
-     - 16 against 14 at one store per bundle, none at two
+     - 16 against 15 at one store per bundle. Two stores per bundle are
+       limited to one lookup per cycle (open, section 6.2).
    * - Bank credits
-     - 6 against a loop of 5 to 6
+     - 6 against a loop of 6
+   * - Top cell count
+     - 73,034 against 17,000 planned and 51,000 allowed (open)
    * - Insertion delay
      - 550 ps budgeted against 595 ps
    * - Partition ports
@@ -1216,6 +1502,9 @@ The main margins are listed in the following table.
 
 13. Verification
 ================
+
+13.1 Testbench
+--------------
 
 The self-checking testbench of ``mtu_top`` is written from this
 specification and the Interface specification. Its reference model covers
@@ -1262,3 +1551,73 @@ in place by the top testbench. The runs are listed in the following table.
      - A random mix with a seed
 
 All runs check the 9-cycle bound on each qualifying bundle (section 3.2).
+
+13.2 Protocol models
+--------------------
+
+Two Murphi models, checked with rumur, cover the ordering rules of section 5
+at the smallest size at which requests collide. They are run by ``make model``
+outside CI, with two threads and a limit of 300 s for each configuration. The
+models are listed in the following table, with the size of their full runs on
+the project machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 16 14
+
+   * - Model
+     - Contents
+     - States
+     - Time
+   * - ``bank_messages``
+     - One bank with one set of two ways, three line addresses of two
+       nibbles, one write-buffer line and one request entry. The AXI manager
+       and the L2 are messages, one line fails every read, other fills can
+       fail once and every write-back can fail.
+     - 1,067,539
+     - 12 s
+   * - ``commit_pipeline``
+     - One rule firing per clk edge with free inputs. E0 to E2, three bundle
+       slots, two store-queue entries, the two-entry spine queue, one bank
+       with three credited entries and its E5 and E6 stages, a violation
+       queue of one record.
+     - 1,973,742
+     - 107 s
+
+``bank_messages`` checks that a line is valid in at most one way, that a
+lookup without an error returns the newest drain of its nibble, that the L2
+never reads a line whose write-back is unacknowledged, and that every request
+can complete, even with a line that fails forever. A message that its
+receiver does not expect stops the run. It leaves out more than one bank,
+paired nibbles, the tag walk, credit timing, the pseudo-LRU order and
+overlapping requests in E5 and E6.
+
+``commit_pipeline`` checks that every access at E8 sees the tag of the
+youngest older store of its nibble, that no store-queue entry is released
+early, that bank credits are conserved, and that the pipeline cannot
+deadlock. It leaves out more than one bank and line, second issue cycles,
+neighbouring nibbles, translation, rule evaluation beyond the memory tag, two
+stores per bundle, out-of-order release and throughput. The same file, run
+with nine and with ten bundle slots after one miss with a continuous trace,
+reaches a latency of 9 and of 10.
+
+A run with each rule removed (rules 1, 2, 3, 5 and 6, the invalidation after
+a failed fill, the answer to a failed drain and the order of a lookup and a
+drain in one cycle) finds its counterexample, and each counterexample is a
+directed case of the testbench. The models fixed the following decisions,
+which the RTL follows (the protocol models, section 6):
+
+* A lookup issued at the same edge as a drain to the same bank counts as
+  issued before the drain, and the drain waits for its bundle (rule 1).
+* Rule 5 holds from the moment the victim is chosen, not from the AW
+  handshake.
+* The tag of a store-queue entry is written only at commit and kept after
+  the entry is released (section 5.2).
+* The issue check on the E2 register counts room in the spine queue as well
+  as the bank credit.
+* A drain takes its write-buffer line only after it hits (rule 4).
+* Rule 2 counts lookups only.
+
+The latency runs also showed that a hit bundle in flight behind an older
+bundle's miss, or accepted before the missing bundle commits, waits at E8 and
+must be excluded from the 9-cycle check (section 3.2).

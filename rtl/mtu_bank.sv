@@ -6,7 +6,7 @@
 module mtu_bank
   import mtu_bank_pkg::*;
 #(
-  parameter int WB_DEPTH = 4
+  parameter int WB_DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

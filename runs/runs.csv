@@ -1,0 +1,9 @@
+run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+020,2026-12-24,working copy before 681d4ca,mtu_top,synth,,,,,,12800,107143 top cells against 17000 planned; partition stub Liberty
+021,2026-12-24,working copy before 681d4ca,mtu_top,place,,,,,,,GPL-0304 from blockages; timing-driven gpl over 25 min; DPL-0016 from nested regions
+022,2026-12-24,working copy before 681d4ca,mtu_top,place,-1.021,-2939.517,,,,15379,store-queue head to policy prep 23 levels; SLVT 22.6%
+101,2026-12-24,working copy before a65b03d,mtu_bank,floorplan,,,,,,19949.9,south strip 2.16 um fixes PSM-0069 and macro snap
+102,2026-12-24,working copy before a65b03d,mtu_bank,place,-0.019,-0.068,,,,19949.9,first RTL; -0.246 before repair; LRU read to rsp_tag 36 cells; SLVT 28.9%
+103,2026-12-24,working copy at a65b03d,mtu_bank,place,0.096,0.000,-0.009,0,,19696.9,WB_DEPTH 8; 24078 cells; no repair needed; SLVT 21.0%; util 52.5%
+104,2026-12-24,681d4ca,mtu_bank,place,0.121,0.000,-0.009,,,18638.3,WB_DEPTH 4; 19742 cells; SLVT 25.9%; util 52.1%
+105,2026-12-24,see README,mtu_bank,place,0.066,0.000,-0.005,,,19092.0,WB_DEPTH 6; 21464 cells synth; 20691 placed; SLVT 25.6%; util 52.1%

@@ -35,8 +35,8 @@ module mtu_bundle_queue
 
   // Head
   input  logic                      commit,
-  output logic                      next_valid,
-  output bundle_t                   next_bundle,
+  output logic [1:0]                next_valid,
+  output bundle_t [1:0]             next_bundle,
   output logic                      head_valid,
   output bundle_t                   head_bundle,
 
@@ -57,20 +57,35 @@ module mtu_bundle_queue
     return (slot == 4'(SLOTS - 1)) ? 4'd0 : slot + 4'd1;
   endfunction
 
-  logic [3:0] head_next;
-  logic [3:0] count_next;
+  // Both possible heads of the next cycle are kept as one-hot selects:
+  // 0 when the head stays, 1 when it moves on. Commit picks between the
+  // two finished candidates at the end of the cycle.
+  logic [3:0]                 head_next;
+  logic [3:0]                 count_next;
+  logic [1:0][3:0]            head_choice;
+  logic [1:0][3:0]            count_choice;
+  logic [1:0][SLOTS-1:0]      head_onehot;
 
-  assign head_next  = commit ? slot_after(head) : head;
-  assign count_next = count + {3'd0, alloc} - {3'd0, commit};
+  assign head_choice[0]  = head;
+  assign head_choice[1]  = slot_after(head);
+  assign count_choice[0] = count + {3'd0, alloc};
+  assign count_choice[1] = count + {3'd0, alloc} - 4'd1;
+  assign head_next       = commit ? head_choice[1] : head_choice[0];
+  assign count_next      = commit ? count_choice[1] : count_choice[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head  <= 4'd0;
-      tail  <= 4'd0;
-      count <= 4'd0;
+      head        <= 4'd0;
+      tail        <= 4'd0;
+      count       <= 4'd0;
+      head_onehot <= {SLOTS'(2), SLOTS'(1)};
     end else begin
       head  <= head_next;
       count <= count_next;
+      if (commit) begin
+        head_onehot[0] <= head_onehot[1];
+        head_onehot[1] <= {head_onehot[1][SLOTS-2:0], head_onehot[1][SLOTS-1]};
+      end
       if (alloc) begin
         tail <= slot_after(tail);
       end
@@ -160,15 +175,53 @@ module mtu_bundle_queue
   // ---------------------------------------------------------------------------
   // Head register, with responses of this edge
   // ---------------------------------------------------------------------------
+  // The candidate slots are picked from registers first, and the bank
+  // responses are then matched against the picked fields only, which keeps
+  // the response ports short of the slot multiplexer.
+  bundle_t [1:0]              candidate;
+  logic [1:0][3:0]            candidate_hit;
+  logic [1:0][3:0][7:0]       candidate_tag;
+  logic [1:0][3:0]            candidate_error;
+  logic [1:0][3:0][BANKS-1:0] candidate_bank;
+
   always_comb begin
-    // A slot written at this edge is seen one cycle later
-    next_valid  = (count_next != 4'd0) & ~(alloc & (head_next == tail));
-    next_bundle = slot_q[head_next];
-    for (int i = 0; i < 4; i++) begin
-      if (response_hit[head_next][i]) begin
-        next_bundle.op[i].tag   = response_tag[head_next][i];
-        next_bundle.op[i].error = response_error[head_next][i];
-        next_bundle.op[i].done  = 1'b1;
+    for (int c = 0; c < 2; c++) begin
+      candidate[c] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (head_onehot[c][s]) begin
+          candidate[c] = candidate[c] | slot_q[s];
+        end
+      end
+
+      for (int i = 0; i < 4; i++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          candidate_bank[c][i][b] = candidate[c].op[i].bank == 3'(b);
+        end
+
+        candidate_hit[c][i]   = 1'b0;
+        candidate_tag[c][i]   = 8'd0;
+        candidate_error[c][i] = 1'b0;
+        for (int b = 0; b < BANKS; b++) begin
+          if (candidate_bank[c][i][b]) begin
+            candidate_hit[c][i]   = rsp_valid[b] & ~rsp_store_done[b]
+                                  & (rsp_id[b] == {head_choice[c], candidate[c].op[i].request});
+            candidate_tag[c][i]   = rsp_tag[b][8*i +: 8];
+            candidate_error[c][i] = rsp_error[b];
+          end
+        end
+        candidate_hit[c][i] = candidate_hit[c][i] & candidate[c].op[i].memory
+                            & candidate[c].op[i].hit & ~candidate[c].op[i].done;
+      end
+
+      // A slot written at this edge is seen one cycle later
+      next_valid[c]  = (count_choice[c] != 4'd0) & ~(alloc & (head_choice[c] == tail));
+      next_bundle[c] = candidate[c];
+      for (int i = 0; i < 4; i++) begin
+        if (candidate_hit[c][i]) begin
+          next_bundle[c].op[i].tag   = candidate_tag[c][i];
+          next_bundle[c].op[i].error = candidate_error[c][i];
+          next_bundle[c].op[i].done  = 1'b1;
+        end
       end
     end
   end
@@ -177,12 +230,12 @@ module mtu_bundle_queue
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else begin
-      head_valid <= next_valid;
+      head_valid <= commit ? next_valid[1] : next_valid[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    head_bundle <= next_bundle;
+    head_bundle <= commit ? next_bundle[1] : next_bundle[0];
   end
 
 endmodule

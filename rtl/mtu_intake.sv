@@ -215,28 +215,39 @@ module mtu_intake
   // Ready for the next bundle
   // ---------------------------------------------------------------------------
   // Slot and store-queue checks use next-state counts, so that a bundle
-  // accepted in the coming cycle always finds its slot and entries.
-  logic [4:0] slots_free_next;
-  logic [4:0] slots_pending_next;
-  logic [5:0] sq_free_next;
-  logic [5:0] sq_pending_next;
-  logic       e0_unallocated_next;
-  logic       ready_next;
+  // accepted in the coming cycle always finds its slot and entries. Commit
+  // and retirement arrive late, so each check is done for every count they
+  // can add and they pick the answer last.
+  logic [4:0]      slots_free_kept;
+  logic [4:0]      slots_pending_next;
+  logic [1:0]      slots_room;
+  logic [5:0]      sq_free_kept;
+  logic [5:0]      sq_pending_next;
+  logic [3:0]      sq_room;
+  logic            e0_unallocated_next;
+  logic            ready_next;
 
   assign e0_unallocated_next = e0_valid_next & ~e0_second_next;
 
   always_comb begin
-    slots_free_next    = {1'b0, bq_free} - {4'd0, alloc} + {4'd0, bq_commit};
+    slots_free_kept    = {1'b0, bq_free} - {4'd0, alloc};
     slots_pending_next = {4'd0, e0_unallocated_next} + {4'd0, skid_valid_next};
 
-    sq_free_next    = {1'b0, sq_free} - (alloc ? {3'd0, e0_plan.stores} : 6'd0) + {4'd0, sq_retire};
+    sq_free_kept    = {1'b0, sq_free} - (alloc ? {3'd0, e0_plan.stores} : 6'd0);
     sq_pending_next = (e0_unallocated_next ? {3'd0, e0_stores_next} : 6'd0)
                     + (skid_valid_next ? {3'd0, skid_plan.stores} : 6'd0);
+
+    for (int k = 0; k < 2; k++) begin
+      slots_room[k] = (slots_free_kept + 5'(k)) > slots_pending_next;
+    end
+    for (int k = 0; k < 4; k++) begin
+      sq_room[k] = (sq_free_kept + 6'(k)) > sq_pending_next;
+    end
   end
 
   assign ready_next = banks_ready & ~cfg_hold & ~skid_valid_next
-                    & (slots_free_next > slots_pending_next)
-                    & (sq_free_next > sq_pending_next);
+                    & slots_room[bq_commit]
+                    & sq_room[sq_retire];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -12,8 +12,8 @@ module mtu_policy
   input  logic [511:0]              cfg_rules,
 
   // Head of the bundle queue
-  input  logic                      next_valid,
-  input  bundle_t                   next_bundle,
+  input  logic [1:0]                next_valid,
+  input  bundle_t [1:0]             next_bundle,
   input  logic                      head_valid,
   input  bundle_t                   head_bundle,
   output logic                      commit,
@@ -84,131 +84,143 @@ module mtu_policy
   // ---------------------------------------------------------------------------
   // E7: rule words, register and store-queue reads of the next head
   // ---------------------------------------------------------------------------
-  logic [3:0][31:0] rule;
-  logic [3:0]       is_alu;
-  logic [3:0]       is_load;
-  logic [3:0]       is_store;
-  logic [3:0]       is_branch;
-  logic [3:0]       next_writes_reg;
-  logic [3:0][1:0]  nibble_used;
-  logic [3:0][1:0][4:0] own_offset;
-  logic [3:0][1:0][4:0] late_offset;
+  // Both possible next heads are prepared, the one behind a head that
+  // stays (0) and the one behind a committing head (1). Commit arrives late,
+  // so it only picks between the two finished sets at the register.
+  for (genvar c = 0; c < 2; c++) begin : g_choice
+    localparam logic COMMITS = 1'(c);
 
-  always_comb begin
-    prep_next = '0;
+    bundle_t              candidate;
+    prepared_t [3:0]      choice;
+    logic [3:0][31:0]     rule;
+    logic [3:0]           is_alu;
+    logic [3:0]           is_load;
+    logic [3:0]           is_store;
+    logic [3:0]           is_branch;
+    logic [3:0]           next_writes_reg;
+    logic [3:0][1:0]      nibble_used;
+    logic [3:0][1:0][4:0] own_offset;
+    logic [3:0][1:0][4:0] late_offset;
 
-    for (int i = 0; i < 4; i++) begin
-      rule[i]      = cfg_rules[32*next_bundle.op[i].rule_class +: 32];
-      is_alu[i]    = next_bundle.op[i].valid & (next_bundle.op[i].kind == KIND_ALU);
-      is_load[i]   = next_bundle.op[i].valid & (next_bundle.op[i].kind == KIND_LOAD);
-      is_store[i]  = next_bundle.op[i].valid & (next_bundle.op[i].kind == KIND_STORE);
-      is_branch[i] = next_bundle.op[i].valid & (next_bundle.op[i].kind == KIND_BRANCH);
-      next_writes_reg[i] = (is_alu[i] | is_load[i]) & |rule[i][RULE_OP +: 2];
-    end
+    always_comb begin
+      candidate = next_bundle[c];
+      choice    = '0;
 
-    for (int i = 0; i < 4; i++) begin
-      prep_next[i].check_rs1 = is_alu[i] | is_load[i] | is_store[i] | is_branch[i];
-      prep_next[i].check_rs2 = is_alu[i] | is_store[i] | is_branch[i];
-      prep_next[i].check_mem = is_load[i] | is_store[i];
-      prep_next[i].mask_rs1  = rule[i][RULE_RS1_MASK +: 4];
-      prep_next[i].mask_rs2  = rule[i][RULE_RS2_MASK +: 4];
-      prep_next[i].mask_mem  = rule[i][RULE_MEM_MASK +: 4];
-      prep_next[i].report    = next_bundle.op[i].valid & rule[i][RULE_REPORT];
-      prep_next[i].writes_reg = next_writes_reg[i];
-      prep_next[i].writes_mem = is_store[i] & next_bundle.op[i].hit & |rule[i][RULE_OP +: 2];
+      for (int i = 0; i < 4; i++) begin
+        rule[i]      = cfg_rules[32*candidate.op[i].rule_class +: 32];
+        is_alu[i]    = candidate.op[i].valid & (candidate.op[i].kind == KIND_ALU);
+        is_load[i]   = candidate.op[i].valid & (candidate.op[i].kind == KIND_LOAD);
+        is_store[i]  = candidate.op[i].valid & (candidate.op[i].kind == KIND_STORE);
+        is_branch[i] = candidate.op[i].valid & (candidate.op[i].kind == KIND_BRANCH);
+        next_writes_reg[i] = (is_alu[i] | is_load[i]) & |rule[i][RULE_OP +: 2];
+      end
 
-      // Result = (primary & keep_primary) | (secondary & keep_secondary) | constant
-      case (rule[i][RULE_OP +: 2])
-        2'd1: begin
-          prep_next[i].keep_primary   = ~rule[i][RULE_CLEAR +: 4];
-          prep_next[i].keep_secondary = ~rule[i][RULE_CLEAR +: 4];
+      for (int i = 0; i < 4; i++) begin
+        choice[i].check_rs1 = is_alu[i] | is_load[i] | is_store[i] | is_branch[i];
+        choice[i].check_rs2 = is_alu[i] | is_store[i] | is_branch[i];
+        choice[i].check_mem = is_load[i] | is_store[i];
+        choice[i].mask_rs1  = rule[i][RULE_RS1_MASK +: 4];
+        choice[i].mask_rs2  = rule[i][RULE_RS2_MASK +: 4];
+        choice[i].mask_mem  = rule[i][RULE_MEM_MASK +: 4];
+        choice[i].report    = candidate.op[i].valid & rule[i][RULE_REPORT];
+        choice[i].writes_reg = next_writes_reg[i];
+        choice[i].writes_mem = is_store[i] & candidate.op[i].hit & |rule[i][RULE_OP +: 2];
+
+        // Result = (primary & keep_primary) | (secondary & keep_secondary) | constant
+        case (rule[i][RULE_OP +: 2])
+          2'd1: begin
+            choice[i].keep_primary   = ~rule[i][RULE_CLEAR +: 4];
+            choice[i].keep_secondary = ~rule[i][RULE_CLEAR +: 4];
+          end
+          2'd2: begin
+            choice[i].keep_primary   = ~rule[i][RULE_CLEAR +: 4];
+            choice[i].keep_secondary = 4'd0;
+          end
+          default: begin
+            choice[i].keep_primary   = 4'd0;
+            choice[i].keep_secondary = 4'd0;
+          end
+        endcase
+        choice[i].constant = (rule[i][RULE_OP +: 2] != 2'd0) ? (rule[i][RULE_SET +: 4] & ~rule[i][RULE_CLEAR +: 4]) : 4'd0;
+      end
+
+      // Register operands: own bundle first, then the bundle committing now
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < i; j++) begin
+          if (next_writes_reg[j] & (candidate.op[j].rd == candidate.op[i].rs1)) begin
+            choice[i].rs1.chain = 4'(1 << j);
+          end
+          if (next_writes_reg[j] & (candidate.op[j].rd == candidate.op[i].rs2)) begin
+            choice[i].rs2.chain = 4'(1 << j);
+          end
         end
-        2'd2: begin
-          prep_next[i].keep_primary   = ~rule[i][RULE_CLEAR +: 4];
-          prep_next[i].keep_secondary = 4'd0;
-        end
-        default: begin
-          prep_next[i].keep_primary   = 4'd0;
-          prep_next[i].keep_secondary = 4'd0;
-        end
-      endcase
-      prep_next[i].constant = (rule[i][RULE_OP +: 2] != 2'd0) ? (rule[i][RULE_SET +: 4] & ~rule[i][RULE_CLEAR +: 4]) : 4'd0;
-    end
 
-    // Register operands: own bundle first, then the bundle committing now
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < i; j++) begin
-        if (next_writes_reg[j] & (next_bundle.op[j].rd == next_bundle.op[i].rs1)) begin
-          prep_next[i].rs1.chain = 4'(1 << j);
+        if (COMMITS & (choice[i].rs1.chain == 4'd0)) begin
+          for (int k = 0; k < 4; k++) begin
+            if (prep[k].writes_reg & (head_bundle.op[k].rd == candidate.op[i].rs1)) begin
+              choice[i].rs1.late = 4'(1 << k);
+            end
+          end
         end
-        if (next_writes_reg[j] & (next_bundle.op[j].rd == next_bundle.op[i].rs2)) begin
-          prep_next[i].rs2.chain = 4'(1 << j);
+        if (COMMITS & (choice[i].rs2.chain == 4'd0)) begin
+          for (int k = 0; k < 4; k++) begin
+            if (prep[k].writes_reg & (head_bundle.op[k].rd == candidate.op[i].rs2)) begin
+              choice[i].rs2.late = 4'(1 << k);
+            end
+          end
+        end
+
+        if ((choice[i].rs1.chain == 4'd0) & (choice[i].rs1.late == 4'd0)) begin
+          choice[i].rs1.value = register_tag[candidate.op[i].rs1];
+        end
+        if ((choice[i].rs2.chain == 4'd0) & (choice[i].rs2.late == 4'd0)) begin
+          choice[i].rs2.value = register_tag[candidate.op[i].rs2];
         end
       end
 
-      if (commit & (prep_next[i].rs1.chain == 4'd0)) begin
-        for (int k = 0; k < 4; k++) begin
-          if (prep[k].writes_reg & (head_bundle.op[k].rd == next_bundle.op[i].rs1)) begin
-            prep_next[i].rs1.late = 4'(1 << k);
+      // Memory operand, per nibble: older store of this bundle, a store of
+      // the bundle committing now, another store-queue entry, or the bank
+      for (int i = 0; i < 4; i++) begin
+        nibble_used[i][0] = candidate.op[i].memory & candidate.op[i].hit;
+        nibble_used[i][1] = candidate.op[i].memory & candidate.op[i].hit & candidate.op[i].pair;
+        for (int n = 0; n < 2; n++) begin
+          own_offset[i][n]  = candidate.op[i].fwd_ptr[n] - candidate.sq_start;
+          late_offset[i][n] = candidate.op[i].fwd_ptr[n] - head_bundle.sq_start;
+          if (nibble_used[i][n]) begin
+            if (!candidate.op[i].fwd_valid[n]) begin
+              choice[i].mem.value = choice[i].mem.value | candidate.op[i].tag[4*n +: 4];
+            end else if (!own_offset[i][n][4]) begin
+              choice[i].mem.chain[entry_slot[candidate.op[i].fwd_ptr[n][3:0]]] = 1'b1;
+            end else if (COMMITS & !late_offset[i][n][4]) begin
+              choice[i].mem.late[entry_slot[candidate.op[i].fwd_ptr[n][3:0]]] = 1'b1;
+            end else begin
+              choice[i].mem.value = choice[i].mem.value | entry_tag[candidate.op[i].fwd_ptr[n][3:0]];
+            end
           end
         end
       end
-      if (commit & (prep_next[i].rs2.chain == 4'd0)) begin
-        for (int k = 0; k < 4; k++) begin
-          if (prep[k].writes_reg & (head_bundle.op[k].rd == next_bundle.op[i].rs2)) begin
-            prep_next[i].rs2.late = 4'(1 << k);
-          end
+
+      // Primary and secondary by kind
+      for (int i = 0; i < 4; i++) begin
+        if (is_load[i]) begin
+          choice[i].primary   = choice[i].mem;
+          choice[i].secondary = choice[i].rs1;
+        end else if (is_store[i]) begin
+          choice[i].primary   = choice[i].rs2;
+          choice[i].secondary = choice[i].rs1;
+        end else begin
+          choice[i].primary   = choice[i].rs1;
+          choice[i].secondary = choice[i].rs2;
         end
       end
 
-      if ((prep_next[i].rs1.chain == 4'd0) & (prep_next[i].rs1.late == 4'd0)) begin
-        prep_next[i].rs1.value = register_tag[next_bundle.op[i].rs1];
+      if (!next_valid[c]) begin
+        choice = '0;
       end
-      if ((prep_next[i].rs2.chain == 4'd0) & (prep_next[i].rs2.late == 4'd0)) begin
-        prep_next[i].rs2.value = register_tag[next_bundle.op[i].rs2];
-      end
-    end
-
-    // Memory operand, per nibble: older store of this bundle, a store of
-    // the bundle committing now, another store-queue entry, or the bank
-    for (int i = 0; i < 4; i++) begin
-      nibble_used[i][0] = next_bundle.op[i].memory & next_bundle.op[i].hit;
-      nibble_used[i][1] = next_bundle.op[i].memory & next_bundle.op[i].hit & next_bundle.op[i].pair;
-      for (int n = 0; n < 2; n++) begin
-        own_offset[i][n]  = next_bundle.op[i].fwd_ptr[n] - next_bundle.sq_start;
-        late_offset[i][n] = next_bundle.op[i].fwd_ptr[n] - head_bundle.sq_start;
-        if (nibble_used[i][n]) begin
-          if (!next_bundle.op[i].fwd_valid[n]) begin
-            prep_next[i].mem.value = prep_next[i].mem.value | next_bundle.op[i].tag[4*n +: 4];
-          end else if (!own_offset[i][n][4]) begin
-            prep_next[i].mem.chain[entry_slot[next_bundle.op[i].fwd_ptr[n][3:0]]] = 1'b1;
-          end else if (commit & !late_offset[i][n][4]) begin
-            prep_next[i].mem.late[entry_slot[next_bundle.op[i].fwd_ptr[n][3:0]]] = 1'b1;
-          end else begin
-            prep_next[i].mem.value = prep_next[i].mem.value | entry_tag[next_bundle.op[i].fwd_ptr[n][3:0]];
-          end
-        end
-      end
-    end
-
-    // Primary and secondary by kind
-    for (int i = 0; i < 4; i++) begin
-      if (is_load[i]) begin
-        prep_next[i].primary   = prep_next[i].mem;
-        prep_next[i].secondary = prep_next[i].rs1;
-      end else if (is_store[i]) begin
-        prep_next[i].primary   = prep_next[i].rs2;
-        prep_next[i].secondary = prep_next[i].rs1;
-      end else begin
-        prep_next[i].primary   = prep_next[i].rs1;
-        prep_next[i].secondary = prep_next[i].rs2;
-      end
-    end
-
-    if (!next_valid) begin
-      prep_next = '0;
     end
   end
+
+  assign prep_next = commit ? g_choice[1].choice : g_choice[0].choice;
 
   always_ff @(posedge clk) begin
     prep <= prep_next;

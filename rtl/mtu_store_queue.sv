@@ -45,7 +45,7 @@ module mtu_store_queue
   // Drain
   output logic                          drain_valid,
   output bank_request_t                 drain_request,
-  output logic [2:0]                    drain_bank_out,
+  output logic [BANKS-1:0]              drain_bank_select,
   input  logic                          drain_go,
   input  logic [BANKS-1:0]              rsp_valid,
   input  logic [BANKS-1:0]              rsp_store_done,
@@ -78,7 +78,6 @@ module mtu_store_queue
   logic [SQ_DEPTH-1:0][4:0]      wait_seq;
   logic [SQ_DEPTH-1:0]           wait_done;
 
-  assign free  = 5'd16 - (tail - head);
   assign empty = head == tail;
 
   // ---------------------------------------------------------------------------
@@ -131,17 +130,38 @@ module mtu_store_queue
   // ---------------------------------------------------------------------------
   // Drain in program order after commit
   // ---------------------------------------------------------------------------
-  logic [3:0] drain_index;
-  logic [2:0] drain_bank;
-  logic       drain_ready;
-  logic       drain_skip;
+  // A one-hot copy of the drain pointer selects the entry flags and bank,
+  // because drain_go and the spine queue writes hang off them.
+  logic [3:0]          drain_index;
+  logic [SQ_DEPTH-1:0] drain_onehot;
+  logic                drain_ready;
+  logic                drain_skip;
+  logic                drain_issue_now;
+  logic                drain_pending;
+  logic                drain_commits;
+  logic [4:0]          drain_issued_seq;
 
   assign drain_index = drain_ptr[3:0];
-  assign drain_bank  = line[drain_index][2:0];
-  assign drain_bank_out = drain_bank;
-  assign drain_ready = (drain_ptr != tail) & committed[drain_index];
-  assign drain_valid = drain_ready & writes[drain_index];
-  assign drain_skip  = drain_ready & ~writes[drain_index];
+  assign drain_ready = (drain_ptr != tail) & |(drain_onehot & committed);
+  assign drain_valid = drain_ready & |(drain_onehot & writes);
+  assign drain_skip  = drain_ready & ~|(drain_onehot & writes);
+
+  always_comb begin
+    drain_bank_select = '0;
+    for (int e = 0; e < SQ_DEPTH; e++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        drain_bank_select[b] = drain_bank_select[b] | (drain_onehot[e] & (line[e][2:0] == 3'(b)));
+      end
+    end
+
+    drain_issue_now  = |(drain_bank_select & issue_now);
+    drain_pending    = |(drain_bank_select & issued_pending);
+    drain_commits    = |(drain_bank_select & issued_commits);
+    drain_issued_seq = 5'd0;
+    for (int b = 0; b < BANKS; b++) begin
+      drain_issued_seq = drain_issued_seq | ({5{drain_bank_select[b]}} & issued_seq[b]);
+    end
+  end
 
   always_comb begin
     drain_request          = '0;
@@ -156,50 +176,74 @@ module mtu_store_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_ptr <= 5'd0;
+      drain_ptr    <= 5'd0;
+      drain_onehot <= SQ_DEPTH'(1);
     end else if (drain_go | drain_skip) begin
-      drain_ptr <= drain_ptr + 5'd1;
+      drain_ptr    <= drain_ptr + 5'd1;
+      drain_onehot <= {drain_onehot[SQ_DEPTH-2:0], drain_onehot[SQ_DEPTH-1]};
     end
   end
 
   // ---------------------------------------------------------------------------
   // Retirement from the head, up to two a cycle
   // ---------------------------------------------------------------------------
-  logic [1:0][3:0] head_index;
-  logic [1:0]      head_ready;
-  logic [1:0]      head_failed;
-  logic [4:0]      drained_ahead;
-  logic            retire_first;
-  logic            retire_second;
+  // Head flags are picked with one-hot copies of head and head + 1, and
+  // commit enters only at the last gate, because commit itself is late.
+  logic [1:0][SQ_DEPTH-1:0] head_onehot;
+  logic [3:0]               head_index;
+  logic [SQ_DEPTH-1:0]      entry_free;
+  logic [SQ_DEPTH-1:0]      entry_waiting;
+  logic [SQ_DEPTH-1:0]      entry_failed;
+  logic [1:0]               head_ready;
+  logic [1:0]               head_failed;
+  logic [4:0]               drained_ahead;
+  logic                     retire_first;
+  logic                     retire_second;
 
   assign drained_ahead = drain_ptr - head;
+  assign head_index    = head[3:0];
 
   always_comb begin
+    for (int e = 0; e < SQ_DEPTH; e++) begin
+      entry_free[e]    = ~writes[e] | (done[e] & wait_done[e]);
+      entry_waiting[e] = writes[e] & done[e] & ~wait_done[e] & (commit_seq == wait_seq[e]);
+      entry_failed[e]  = writes[e] & failed[e];
+    end
+
     for (int k = 0; k < 2; k++) begin
-      head_index[k]  = 4'(head[3:0] + 4'(k));
       head_ready[k]  = (drained_ahead > 5'(k))
-                     & (~writes[head_index[k]]
-                        | (done[head_index[k]]
-                           & (wait_done[head_index[k]] | (commit & (commit_seq == wait_seq[head_index[k]]))))) ;
-      head_failed[k] = writes[head_index[k]] & failed[head_index[k]];
+                     & (|(head_onehot[k] & entry_free) | (commit & |(head_onehot[k] & entry_waiting)));
+      head_failed[k] = |(head_onehot[k] & entry_failed);
     end
   end
 
   // Error path uses the registered wait flag only, because commit itself
   // depends on a pending bus record.
-  assign error_valid   = (drained_ahead != 5'd0) & head_failed[0] & done[head_index[0]] & wait_done[head_index[0]];
-  assign error_line    = line[head_index[0]];
-  assign error_ident   = ident[head_index[0]];
+  assign error_valid   = (drain_ptr != head) & |(head_onehot[0] & entry_failed & done & wait_done);
+  assign error_line    = line[head_index];
+  assign error_ident   = ident[head_index];
   assign retire_first  = head_ready[0] & (~head_failed[0] | (error_valid & error_take));
   assign retire_second = retire_first & ~head_failed[0] & head_ready[1] & ~head_failed[1];
   assign retire        = {1'b0, retire_first} + {1'b0, retire_second};
 
+  // The free count is kept in its own register rather than taken from
+  // tail - head, because the intake's allocation check hangs off it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= 5'd0;
-      tail <= 5'd0;
+      head        <= 5'd0;
+      tail        <= 5'd0;
+      free        <= 5'd16;
+      head_onehot <= {SQ_DEPTH'(2), SQ_DEPTH'(1)};
     end else begin
       head <= head + {3'd0, retire};
+      free <= free + {3'd0, retire} - (alloc ? {2'b00, alloc_plan.stores} : 5'd0);
+      if (retire_second) begin
+        head_onehot[0] <= {head_onehot[0][SQ_DEPTH-3:0], head_onehot[0][SQ_DEPTH-1:SQ_DEPTH-2]};
+        head_onehot[1] <= {head_onehot[1][SQ_DEPTH-3:0], head_onehot[1][SQ_DEPTH-1:SQ_DEPTH-2]};
+      end else if (retire_first) begin
+        head_onehot[0] <= head_onehot[1];
+        head_onehot[1] <= {head_onehot[1][SQ_DEPTH-2:0], head_onehot[1][SQ_DEPTH-1]};
+      end
       if (alloc) begin
         tail <= tail + {2'b00, alloc_plan.stores};
       end
@@ -268,8 +312,10 @@ module mtu_store_queue
       end
     end
 
-    if (drain_go) begin
-      wait_seq[drain_index] <= issue_now[drain_bank] ? lanes.seq : issued_seq[drain_bank];
+    for (int e = 0; e < SQ_DEPTH; e++) begin
+      if (drain_go & drain_onehot[e]) begin
+        wait_seq[e] <= drain_issue_now ? lanes.seq : drain_issued_seq;
+      end
     end
   end
 
@@ -299,9 +345,11 @@ module mtu_store_queue
       end
     end
 
-    if (drain_go) begin
-      drained[drain_index]   <= 1'b1;
-      wait_done[drain_index] <= ~issue_now[drain_bank] & (~issued_pending[drain_bank] | issued_commits[drain_bank]);
+    for (int e = 0; e < SQ_DEPTH; e++) begin
+      if (drain_go & drain_onehot[e]) begin
+        drained[e]   <= 1'b1;
+        wait_done[e] <= ~drain_issue_now & (~drain_pending | drain_commits);
+      end
     end
 
     for (int e = 0; e < SQ_DEPTH; e++) begin

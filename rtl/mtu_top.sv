@@ -79,6 +79,18 @@ module mtu_top
     .rst_out_n (rst_sync_n)
   );
 
+  // A second synchronizer, placed beside the AXI manager, only gates the
+  // AXI valid and ready outputs. The main one also drives the synchronous
+  // reset of every register, and its buffer tree is too slow for the ports.
+  logic axi_rst_sync_n;
+
+  mtu_reset_sync u_axi_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (axi_rst_sync_n)
+  );
+
   // ---------------------------------------------------------------------------
   // Internal nets
   // ---------------------------------------------------------------------------
@@ -109,8 +121,8 @@ module mtu_top
   logic [3:0]                 bq_tail;
   logic [3:0]                 bq_free;
   logic                       bq_empty;
-  logic                       next_valid;
-  bundle_t                    next_bundle;
+  logic [1:0]                 next_valid;
+  bundle_t [1:0]              next_bundle;
   logic                       head_valid;
   bundle_t                    head_bundle;
   logic                       commit;
@@ -125,7 +137,7 @@ module mtu_top
   logic [SQ_DEPTH-1:0][3:0]   entry_tag;
   logic [SQ_DEPTH-1:0][1:0]   entry_slot;
   logic                       drain_valid;
-  logic [2:0]                 drain_bank_wire;
+  logic [BANKS-1:0]           drain_bank_select;
   bank_request_t              drain_request;
   logic                       drain_go;
   logic                       drain_error_valid;
@@ -213,60 +225,60 @@ module mtu_top
   // Credit check and spine queues, E3
   // ---------------------------------------------------------------------------
   mtu_xbar u_xbar (
-    .clk           (clk),
-    .rst_n         (rst_sync_n),
-    .lanes         (lanes),
-    .hold          (hold),
-    .lanes_go      (lanes_go),
-    .drain_valid   (drain_valid),
-    .drain_request (drain_request),
-    .drain_bank_in (drain_bank_wire),
-    .drain_go      (drain_go),
-    .req_valid     (req_valid),
-    .req           (req),
-    .req_credit    (req_credit),
-    .banks_ready   (banks_ready),
-    .queues_empty  (queues_empty)
+    .clk               (clk),
+    .rst_n             (rst_sync_n),
+    .lanes             (lanes),
+    .hold              (hold),
+    .lanes_go          (lanes_go),
+    .drain_valid       (drain_valid),
+    .drain_request     (drain_request),
+    .drain_bank_select (drain_bank_select),
+    .drain_go          (drain_go),
+    .req_valid         (req_valid),
+    .req               (req),
+    .req_credit        (req_credit),
+    .banks_ready       (banks_ready),
+    .queues_empty      (queues_empty)
   );
 
   // ---------------------------------------------------------------------------
   // Store queue
   // ---------------------------------------------------------------------------
   mtu_store_queue u_store_queue (
-    .clk            (clk),
-    .rst_n          (rst_sync_n),
-    .alloc          (alloc),
-    .alloc_slot     (alloc_slot),
-    .alloc_plan     (alloc_plan),
-    .tail           (sq_tail),
-    .free           (sq_free),
-    .retire         (sq_retire),
-    .stage_load     (stage_load),
-    .lanes_next     (lanes_next),
-    .lanes          (lanes),
-    .lanes_go       (lanes_go),
-    .lane3          (lane3),
-    .fwd_valid      (fwd_valid),
-    .fwd_ptr        (fwd_ptr),
-    .commit         (commit),
-    .commit_store   (commit_store),
-    .commit_ptr     (commit_ptr),
-    .commit_tag     (commit_tag),
-    .entry_tag      (entry_tag),
-    .entry_slot     (entry_slot),
-    .drain_valid    (drain_valid),
-    .drain_request  (drain_request),
-    .drain_bank_out (drain_bank_wire),
-    .drain_go       (drain_go),
-    .rsp_valid      (rsp_valid),
-    .rsp_store_done (rsp_store_done),
-    .rsp_id         (rsp_id),
-    .rsp_error      (rsp_error),
-    .error_valid    (drain_error_valid),
-    .error_line     (drain_error_line),
-    .error_ident    (drain_error_ident),
-    .error_take     (drain_error_take),
-    .empty          (sq_empty)
+    .clk               (clk),
+    .rst_n             (rst_sync_n),
+    .alloc             (alloc),
+    .alloc_slot        (alloc_slot),
+    .alloc_plan        (alloc_plan),
+    .tail              (sq_tail),
+    .free              (sq_free),
+    .retire            (sq_retire),
+    .stage_load        (stage_load),
+    .lanes_next        (lanes_next),
+    .lanes             (lanes),
+    .lanes_go          (lanes_go),
+    .lane3             (lane3),
+    .fwd_valid         (fwd_valid),
+    .fwd_ptr           (fwd_ptr),
+    .commit            (commit),
+    .commit_store      (commit_store),
+    .commit_ptr        (commit_ptr),
+    .commit_tag        (commit_tag),
+    .entry_tag         (entry_tag),
+    .entry_slot        (entry_slot),
+    .drain_valid       (drain_valid),
+    .drain_request     (drain_request),
+    .drain_bank_select (drain_bank_select),
+    .drain_go          (drain_go),
+    .rsp_valid         (rsp_valid),
+    .rsp_store_done    (rsp_store_done),
+    .rsp_id            (rsp_id),
+    .rsp_error         (rsp_error),
+    .error_valid       (drain_error_valid),
+    .error_line        (drain_error_line),
+    .error_ident       (drain_error_ident),
+    .error_take        (drain_error_take),
+    .empty             (sq_empty)
   );
 
   // ---------------------------------------------------------------------------
@@ -383,7 +395,7 @@ module mtu_top
   mtu_axi_manager u_axi (
     .clk            (clk),
     .rst_n          (rst_sync_n),
-    .rst_sync_n     (rst_sync_n),
+    .rst_sync_n     (axi_rst_sync_n),
     .fill_req_valid (fill_req_valid),
     .fill_req_ready (fill_req_ready),
     .fill_req_line  (fill_req_line),

@@ -27,9 +27,13 @@ module mtu_translate
   logic [1:0][1:0]  match_region;
   logic [1:0][40:0] match_diff;
 
+  logic [1:0][4:0]  match_shift;
+  logic [1:0][35:0] match_offset;
+
   logic [1:0]       e1_hit;
-  logic [1:0][1:0]  e1_region;
   logic [1:0][40:0] e1_diff;
+  logic [1:0][4:0]  e1_shift;
+  logic [1:0][35:0] e1_offset;
 
   for (genvar l = 0; l < 2; l++) begin : g_match
     mtu_translate_match u_match (
@@ -41,11 +45,25 @@ module mtu_translate
     );
   end
 
+  // Shift and offset of the chosen region are picked here rather than at
+  // E2. The live set changes only while the pipeline is empty, so the
+  // registered copies always match the set in use.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      match_shift[l]  = cfg_regions[128*match_region[l] + REGION_SHIFT +: 5];
+      match_offset[l] = cfg_regions[128*match_region[l] + REGION_OFFSET +: 36];
+      if (match_shift[l] < 5'd2) begin
+        match_shift[l] = 5'd2;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stage_load) begin
       e1_hit    <= match_hit & lane_present;
-      e1_region <= match_region;
       e1_diff   <= match_diff;
+      e1_shift  <= match_shift;
+      e1_offset <= match_offset;
     end
   end
 
@@ -61,11 +79,8 @@ module mtu_translate
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      lane_shift[l]  = cfg_regions[128*e1_region[l] + REGION_SHIFT +: 5];
-      lane_offset[l] = cfg_regions[128*e1_region[l] + REGION_OFFSET +: 36];
-      if (lane_shift[l] < 5'd2) begin
-        lane_shift[l] = 5'd2;
-      end
+      lane_shift[l]  = e1_shift[l];
+      lane_offset[l] = e1_offset[l];
 
       lane_scaled[l]      = {e1_diff[l], 7'b0} >> lane_shift[l];
       lane_nibble_addr[l] = {lane_offset[l], 5'b0} + lane_scaled[l][40:0];

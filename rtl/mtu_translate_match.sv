@@ -13,16 +13,17 @@ module mtu_translate_match
   output logic [40:0]  diff
 );
 
-  logic [3:0]  match;
-  logic [40:0] base;
+  logic [3:0]       match;
+  logic [3:0][41:0] offset;
 
-  // Compare first and subtract only the chosen base, which keeps one
-  // subtractor per lane. The E1 cycle has room for the serial path.
+  // Every region gets its own subtractor, whose borrow doubles as the base
+  // compare. Only the final select waits for the priority of the matches.
   always_comb begin
     for (int r = 0; r < REGIONS; r++) begin
-      match[r] = cfg_regions[128*r + REGION_ENABLE]
-               & (block >= cfg_regions[128*r + REGION_BASE +: 41])
-               & (block < cfg_regions[128*r + REGION_LIMIT +: 41]);
+      offset[r] = {1'b0, block} - {1'b0, cfg_regions[128*r + REGION_BASE +: 41]};
+      match[r]  = cfg_regions[128*r + REGION_ENABLE]
+                & ~offset[r][41]
+                & (block < cfg_regions[128*r + REGION_LIMIT +: 41]);
     end
 
     hit    = |match;
@@ -33,8 +34,7 @@ module mtu_translate_match
       end
     end
 
-    base = cfg_regions[128*region + REGION_BASE +: 41];
-    diff = block - base;
+    diff = offset[region][40:0];
   end
 
 endmodule

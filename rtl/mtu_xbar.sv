@@ -17,7 +17,7 @@ module mtu_xbar
 
   input  logic                         drain_valid,
   input  bank_request_t                drain_request,
-  input  logic [2:0]                   drain_bank_in,
+  input  logic [BANKS-1:0]             drain_bank_select,
   output logic                         drain_go,
 
   output logic [BANKS-1:0]             req_valid,
@@ -53,12 +53,12 @@ module mtu_xbar
   // ---------------------------------------------------------------------------
   logic [1:0]            lane_need;
   logic [1:0][2:0]       lane_bank;
-  logic [2:0]            drain_bank;
   logic [BANKS-1:0][1:0] lane_count;
   logic [BANKS-1:0][1:0] room;
   logic [BANKS-1:0]      bank_ok;
   logic [BANKS-1:0][1:0] taken;
-  logic [1:0]            drain_behind;
+  logic [BANKS-1:0]      drain_alone;
+  logic [BANKS-1:0]      drain_behind;
   logic                  lanes_ok;
 
   always_comb begin
@@ -66,7 +66,6 @@ module mtu_xbar
       lane_need[l] = lanes.valid & lanes.lane_hit[l];
       lane_bank[l] = lanes.lane_line[l][2:0];
     end
-    drain_bank = drain_bank_in;
 
     for (int b = 0; b < BANKS; b++) begin
       lane_count[b] = {1'b0, lane_need[0] & (lane_bank[0] == 3'(b))}
@@ -80,14 +79,17 @@ module mtu_xbar
     lanes_go = lanes.valid & lanes_ok;
 
     // Lookups take credits first and queue ahead of a drain of the same
-    // cycle, so that a drain never delays a lookup.
-    drain_behind = lanes_go ? lane_count[drain_bank] : 2'd0;
-    drain_go     = drain_valid
-                 & ({1'b0, drain_behind} < credit[drain_bank])
-                 & (drain_behind < room[drain_bank]);
+    // cycle, so that a drain never delays a lookup. The drain check is
+    // worked out per bank with and without the lookups, and lanes_go and
+    // the one-hot drain bank pick the result last.
+    for (int b = 0; b < BANKS; b++) begin
+      drain_alone[b]  = (credit[b] != 3'd0) & (room[b] != 2'd0);
+      drain_behind[b] = ({1'b0, lane_count[b]} < credit[b]) & (lane_count[b] < room[b]);
+    end
+    drain_go = drain_valid & |(drain_bank_select & (lanes_go ? drain_behind : drain_alone));
 
     for (int b = 0; b < BANKS; b++) begin
-      taken[b] = (lanes_go ? lane_count[b] : 2'd0) + {1'b0, drain_go & (drain_bank == 3'(b))};
+      taken[b] = (lanes_go ? lane_count[b] : 2'd0) + {1'b0, drain_go & drain_bank_select[b]};
     end
   end
 
@@ -136,7 +138,7 @@ module mtu_xbar
       .rst_n      (rst_n),
       .push_lane  ({lanes_go & lane_need[1] & (lane_bank[1] == 3'(b)),
                     lanes_go & lane_need[0] & (lane_bank[0] == 3'(b))}),
-      .push_last  (drain_go & (drain_bank == 3'(b))),
+      .push_last  (drain_go & drain_bank_select[b]),
       .lane       (lane_request),
       .last       (drain_request),
       .out_valid  (req_valid[b]),

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # =============================================================================
 # image.py
-# Layout picture of a top DEF through KLayout
+# Layout picture of the placed top by unit
 # =============================================================================
 
+import re
 import sys
 from pathlib import Path
 
@@ -12,48 +13,94 @@ import klayout.lay as lay
 
 if len(sys.argv) != 5:
     sys.exit("usage: image.py DEF PLATFORM_DIR BANK_LEF PNG")
-def_file, platform, bank_lef, png = sys.argv[1:]
+def_file, platform, bank_lef, png = (Path(arg) for arg in sys.argv[1:])
+
+lefs = [platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
+lefs += [bank_lef]
+missing = [str(path) for path in lefs + [def_file] if not path.is_file()]
+if missing:
+    sys.exit(f"image.py: missing {', '.join(missing)}")
 
 # -----------------------------------------------------------------------------
-# Read DEF with the kit and partition LEFs
+# Cell sizes and placed components
 # -----------------------------------------------------------------------------
 
-lefs = [f"{platform}/lef/asap7_tech_1x_201209.lef"]
-lefs += [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
-lefs.append(bank_lef)
+# Each instance is drawn as its master's outline from the DEF corner, so the
+# picture shows where the placer put each unit without the power grid.
+sizes = {}
+for lef in lefs:
+    master = None
+    for line in lef.read_text().splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            master = words[1]
+        elif master and len(words) >= 4 and words[0] == "SIZE":
+            sizes[master] = (float(words[1]), float(words[3]))
 
-options = db.LoadLayoutOptions()
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.lef_files = lefs
-options.lefdef_config.produce_cell_outlines = True
-options.lefdef_config.cell_outline_layer = "OUTLINE"
+text = def_file.read_text()
+dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [int(v) for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+placed = re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components)
+if not placed:
+    sys.exit(f"image.py: no placed components in {def_file}")
+
+# -----------------------------------------------------------------------------
+# Instances by unit
+# -----------------------------------------------------------------------------
+
+groups = [
+    ("partitions",       0x505050),
+    ("u_bundle_queue",   0x50c0ff),
+    ("u_policy",         0xff5050),
+    ("u_store_queue",    0x60ff60),
+    ("u_xbar",           0xffc040),
+    ("u_intake",         0xd070ff),
+    ("u_translate",      0xff80c0),
+    ("u_axi",            0x40ffff),
+    ("u_ring",           0xffffff),
+    ("other",            0xa0a0a0),
+]
+picture = db.Layout()
+picture.dbu = 1.0 / dbu
+cell = picture.create_cell("mtu_top")
+layers = {name: picture.layer(index + 1, 0) for index, (name, _) in enumerate(groups)}
+outline = picture.layer(100, 0)
+cell.shapes(outline).insert(db.Box(*die))
+
+for name, master, x, y, orient in placed:
+    if master.startswith("TAPCELL") or master not in sizes:
+        continue
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    if master == "mtu_bank":
+        group = "partitions"
+    else:
+        group = next((g for g, _ in groups if name.startswith(g + "/")), "other")
+    box = db.Box(int(x), int(y), int(x) + round(width * dbu), int(y) + round(height * dbu))
+    cell.shapes(layers[group]).insert(box)
+
+# -----------------------------------------------------------------------------
+# Rendering
+# -----------------------------------------------------------------------------
 
 view = lay.LayoutView()
-view.load_layout(def_file, options, True)
-view.max_hier()
-
-# -----------------------------------------------------------------------------
-# Layers: cell and partition outlines, M7 straps, M9 straps and bumps
-# -----------------------------------------------------------------------------
-
-# The rails and lower straps cover every row, so only the outlines and the
-# top two supply layers are drawn.
-colours = {"OUTLINE": 0x4080ff, "M7": 0xff30c0, "M9": 0xc0c0c0}
-layout = view.cellview(0).layout()
+view.show_layout(picture, False)
 view.clear_layers()
-for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    base = (info.name or "").split(".")[0]
-    if base not in colours:
-        continue
+for name, colour in groups + [("outline", 0x4080ff)]:
     node = lay.LayerProperties()
-    node.source = f"{info.name or ''} {info.layer}/{info.datatype}@1" if info.name else f"{info.layer}/{info.datatype}@1"
-    node.fill_color = colours[base]
-    node.frame_color = colours[base]
-    node.dither_pattern = 1 if base == "OUTLINE" else 5
-    node.transparent = base == "M9"
+    index = outline if name == "outline" else layers[name]
+    info = picture.get_info(index)
+    node.source = f"{info.layer}/{info.datatype}@1"
+    node.name = name
+    node.fill_color = colour
+    node.frame_color = colour
+    node.dither_pattern = 0 if name != "outline" else 1
     view.insert_layer(view.end_layers(), node)
-
+view.set_config("background-color", "#000000")
+view.set_config("grid-visible", "false")
+view.max_hier()
 view.zoom_fit()
-view.save_image(png, 2400, 1240)
-print(f"image.py: wrote {Path(png).name}")
+view.save_image(str(png), 1600, 820)
+print(f"image.py: {png}")

@@ -859,10 +859,13 @@ and the intake stops once no slot is free.
 are active low. Each is asserted asynchronously at its ``mtu_reset_sync`` and
 released after two edges of its clock. All other flip-flops use synchronous
 reset or none, because the scan flip-flops of the kit have no asynchronous
-reset. The partitions receive the synchronized ``rst_n`` from the top. The
-synchronized clk reset also gates the AXI valid and ready outputs
-combinationally, so they drop as soon as ``rst_n`` falls. ``scan_mode``
-bypasses both synchronizers. The live set and the status snapshot register
+reset. The partitions receive the synchronized ``rst_n`` from the top. A
+second synchronizer of ``rst_n`` (``u_axi_reset_sync``) stands beside the AXI
+manager and gates the AXI valid and ready outputs combinationally, so they
+drop as soon as ``rst_n`` falls. It has its own short net, because the main
+synchronized reset drives every register of the clk domain through a large
+buffer tree that would otherwise lie on the output paths. ``scan_mode``
+bypasses every reset synchronizer. The live set and the status snapshot register
 have no reset. The live set is not used before a copy has replaced it
 (section 2.6), and the snapshot register must hold still while the ring side
 may read it.
@@ -1318,7 +1321,7 @@ pitch below its M6 pins.
 11. Scan
 ========
 
-Every flip-flop except those of the two reset synchronizers is a scan
+Every flip-flop except those of the three reset synchronizers is a scan
 flip-flop. Each chain holds one clock domain and at most 1,500 flip-flops. The
 chains are stitched by placement after global placement, and no chain ends on
 the first stage of a synchronizer. The chains are assigned as given in the

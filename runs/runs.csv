@@ -7,3 +7,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 103,2026-12-24,working copy at a65b03d,mtu_bank,place,0.096,0.000,-0.009,0,,19696.9,WB_DEPTH 8; 24078 cells; no repair needed; SLVT 21.0%; util 52.5%
 104,2026-12-24,681d4ca,mtu_bank,place,0.121,0.000,-0.009,,,18638.3,WB_DEPTH 4; 19742 cells; SLVT 25.9%; util 52.1%
 105,2026-12-24,see README,mtu_bank,place,0.066,0.000,-0.005,,,19092.0,WB_DEPTH 6; 21464 cells synth; 20691 placed; SLVT 25.6%; util 52.1%
+106,2026-12-25,see README,mtu_bank,place,0.066,0.000,-0.005,,,19092.0,supply pins of repair buffers connected; check_floorplan 7 of 7 pass

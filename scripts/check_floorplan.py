@@ -184,6 +184,36 @@ def check_macros(block, report):
            + "".join(f"\n    {line}" for line in wrong[:12]))
 
 
+def check_supplies(block, report):
+    core = block.getCoreArea()
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or not net.isSpecial() or net.getSigType() != iterm.getSigType():
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    outside = []
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        if inst.getMaster().isBlock() and not (
+                core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and
+                core.yMin() <= box.yMin() and box.yMax() <= core.yMax()):
+            outside.append(inst.getName())
+    placed = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    crossing = [f"{a.getName()} and {b.getName()}"
+                for index, a in enumerate(placed) for b in placed[index + 1:]
+                if overlaps(a.getBBox(), b.getBBox())]
+    wrong = [f"{pin} on no supply net" for pin in loose[:8]]
+    wrong += [f"{name} outside the core" for name in outside]
+    wrong += [f"{pair} overlap" for pair in crossing]
+    report("supplies, macros", not loose and not outside and not crossing,
+           f"{len(loose)} unconnected supply pins, {len(outside)} macros outside the core, "
+           f"{len(crossing)} overlapping macro pairs"
+           + "".join(f"\n    {line}" for line in wrong[:12]))
+
+
 def downstream(net, depth=0):
     """Scan inputs and ports reached from a net through buffers and inverters."""
     found = []
@@ -329,6 +359,7 @@ def main():
         check_keepouts(block, settings, report)
         check_pins(block, settings, report)
         check_macros(block, report)
+        check_supplies(block, report)
         check_scan(block, settings, report)
         check_layers(block, settings, report, path.suffix == ".def")
     except Exception as error:

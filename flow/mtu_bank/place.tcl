@@ -36,6 +36,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Buffers from repair join the supplies here, after the last cell was added
+global_connect
+
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------

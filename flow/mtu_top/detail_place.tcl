@@ -45,4 +45,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Buffers from repair join the supplies here, after the last cell was added
+global_connect
+
 write_db $out/7_place.odb

@@ -1,0 +1,97 @@
+# pheasant-mtu
+
+pheasant-mtu is the shadow-metadata translation and cache engine of one
+monitored core in a safety processor's instruction monitor. It takes the
+core's committed-instruction trace at four instructions per cycle, translates
+the data address of each load and store to a 4-bit metadata tag address,
+looks the tags up in eight cache banks, applies a per-class rule table to
+register and memory tags, and reports violations. Misses go to the cluster L2
+over one AXI4 manager. It is built in ASAP7 at 800 MHz as the top level
+`mtu_top` with eight hardened copies of the partition `mtu_bank`, each holding
+twelve SRAM macros (96 in all).
+
+![Placed partition mtu_bank, run 104](doc/img/mtu_bank_place.png)
+
+The picture shows the placed partition of run 104: four way columns of three
+macros (tag nearest the north pin edge), facing pairs around two logic
+channels.
+
+**The design is not signed off.** It has been taken through placement at both
+levels. Clock trees, routing, GDS and the full `signoff run` are not built
+yet, and the top misses timing at placement.
+
+## Targets and results
+
+The figures below come from commit COMMIT_FIGURES unless the row names another
+run; runs/ holds the table of runs and their records. Figures that rest on the
+typical-only fakeram timing views or on ideal clocks are estimates.
+
+| Target | Specification | Result | Source |
+|---|---|---|---|
+| Lookup rate | at least 2.0 per cycle | 2.000 | bench `workload` |
+| Hit latency | at most 9 cycles | 8 (`workload`), worst qualifying hit 9 over all runs | bench |
+| Two stores per bundle at two lookups per cycle | 2.0 per cycle | 1.000, open | bench `two_stores` |
+| clk | 1.25 ns at SS, 0.63 V, 100 C, OCV 5% | partition: WNS +121 ps placed (estimate); top: TOP_WNS placed | runs 104, TOP_RUN |
+| Hold at SS and FF | no violation | not run (no clock tree) | |
+| Insertion delay, skew | at most 595 ps, 100 ps | not run (no clock tree) | |
+| SLVT share | at most 32% of cells | partition 25.9%, top TOP_SLVT | runs 104, TOP_RUN |
+| Partition utilization | 53% | 52.1% | run 104 |
+| Top channels | at most 12 um | 10.15 um | run 022 |
+| Top outline | 2:1 | 681.48 x 340.74 um | run 022 |
+| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | set in both flows, checked at the partition | `bank-check` |
+| Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | not run | |
+| Partition cells | 21,000 planned, limit 42,000 | 19,742 at WB_DEPTH 4 | run 104 |
+| Top cells | 17,000 planned, limit 34,000 | TOP_CELLS, open | TOP_RUN |
+
+## Closed and open
+
+Closed at this commit:
+- Specification, interface, design review and integration documents (doc/).
+- RTL of both levels, with the twelve-macro rebank of every partition.
+- Murphi models of the bank and L2 messages and of the commit pipeline, both
+  passing, each rule shown necessary by a run without it (`make model`).
+- Python reference model with its unit tests.
+- Self-checking testbench: eleven of twelve runs pass.
+- Constraints by mode for both levels; early sign-off (lock, sdc,
+  constrained, exceptions, taps) passes on the placed partition.
+- Partition flow through placement with its floorplan check; top flow
+  through placement.
+
+Open, with their entries in signoff/pending where `signoff` judges them:
+- Two stores per bundle run at 1.000 lookups per cycle (the store queue drains
+  one entry per cycle and holds each entry about 14 cycles).
+- Mutants: not run in CI, because the check needs every bench run to pass.
+- The top is far over its planned size (see the specification, section 12).
+- Top timing at placement; the partitions' timing is met at placement.
+- Clock trees, hold, routing, GDS, DRC, LVS, power, IR drop, equivalence,
+  gate-level simulation, coverage, the scan shift simulation, the four-state
+  reset simulation and flat timing are not built or run yet.
+
+## Use
+
+The test command, which CI runs:
+
+    make ci
+
+It runs the reference-model tests, `signoff run` of the bench on `mtu_top`,
+the partition flow through placement with `scripts/check_floorplan.py`, and
+`signoff run --early` on both levels. Other targets: `make model` (Murphi
+models, outside CI), `make bank-place`, `make top-place`, `make views`.
+
+Tools the project needs, all installed on the build machine: `signoff` (the
+project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator,
+Icarus Verilog, KLayout's Python module, and rumur for `make model`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| tb/ | testbench of `mtu_top` |
+| model/ | Murphi models and the Python reference model |
+| tests/cases/ | inputs written by the project |
+| doc/ | specification, interface, design review, integration notes |
+| flow/ | platform set-up, constraints and the flow stages of both levels |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configurations, locked limits, pending items |
+| runs/ | table of runs and run records |

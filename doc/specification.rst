@@ -625,8 +625,12 @@ dirty tag word into the way it came from, and frees the buffer line.
 A lookup or drain that misses blocks its bank. Requests issued behind it are
 dropped and issued again from the head. The victim is the first invalid way
 of the set, or the pseudo-LRU way when all four are valid. The pseudo-LRU
-state is a three-bit tree per set, updated by every hit and every fill. The
-way of the most recent access to a set is never the victim, provided that
+state is a three-bit tree per set, cleared by the walk and updated by every
+hit and every fill. Bit 0 selects the pair of ways that holds the victim (0
+for ways 0 and 1, 1 for ways 2 and 3), bit 1 the way within ways 0 and 1, and
+bit 2 the way within ways 2 and 3. An access to way w sets bit 0 to the
+inverse of w[1] and the bit of its own pair to the inverse of w[0]. The way of
+the most recent access to a set is therefore never the victim, provided that
 access completed at least four cycles before the missing request reached the
 array. A dirty victim is
 sent for write-back first, and the fill is requested only after

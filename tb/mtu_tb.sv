@@ -260,12 +260,14 @@ module mtu_tb;
   longint       accept_cycle_q[$];
   int           accept_ops_q[$];
   bit [19:0]    next_id;
+  bit [35:0]    read_lines[$];
+  bit [35:0]    write_lines[$];
 
   // ===========================================================================
   // Bench sequences
   // ===========================================================================
 
-  localparam int WATCHDOG_CYCLES = 100000;
+  localparam int WATCHDOG_CYCLES = 300000;
 
   localparam bit [47:0] BASE0 = 48'h0000_1000_0000;
   localparam bit [47:0] BASE1 = 48'h0000_2000_0000;
@@ -797,6 +799,153 @@ module mtu_tb;
       if (value[2:0] != 3'b100) fail($sformatf("flags %03b when idle and loaded, expected 100", value[2:0]));
     endtask
 
+    // =========================================================================
+    // Replacement order
+    // =========================================================================
+
+    // Tree pseudo-LRU of every set, fed with accesses in program order, which
+    // is the order each bank serves them in
+    bit [35:0] plru_line [8][256][4];
+    int        plru_tag  [8][256][4];
+    bit        plru_valid[8][256][4];
+    bit [2:0]  plru_tree [8][256];
+    bit [35:0] victims[8][$];
+
+    function automatic void plru_touch(int bank, int set, bit [1:0] way);
+      plru_tree[bank][set][0] = !way[1];
+      if (way[1]) plru_tree[bank][set][2] = !way[0];
+      else plru_tree[bank][set][1] = !way[0];
+    endfunction
+
+    function automatic void plru_access(bit [47:0] addr, int tag);
+      bit [35:0] line;
+      bit [2:0]  tree;
+      bit [1:0]  way;
+      int        bank, set;
+      bit        found;
+      line  = line_of(addr);
+      bank  = int'(line[2:0]);
+      set   = int'(line[10:3]);
+      found = 1'b0;
+      for (int w = 0; w < 4; w++) begin
+        if (!found && plru_valid[bank][set][w] && plru_line[bank][set][w] == line) begin
+          way   = 2'(w);
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        tree = plru_tree[bank][set];
+        way  = tree[0] ? {1'b1, tree[2]} : {1'b0, tree[1]};
+        for (int w = 3; w >= 0; w--) if (!plru_valid[bank][set][w]) way = 2'(w);
+        if (plru_valid[bank][set][way]) victims[bank].push_back(plru_line[bank][set][way]);
+        plru_line[bank][set][way]  = line;
+        plru_tag[bank][set][way]   = tag;
+        plru_valid[bank][set][way] = 1'b1;
+      end
+      plru_touch(bank, set, way);
+    endfunction
+
+    function automatic bit [35:0] line_of(bit [47:0] addr);
+      bit [40:0] nibble;
+      bit        pair;
+      if (!translate(model.live, addr, 2'd2, nibble, pair)) fail($sformatf("bench: address %012h outside every region", addr));
+      return nibble[40:5];
+    endfunction
+
+    // Every line is stored before it can be evicted, so each eviction shows
+    // on AW. Two hot lines per set are read before every miss of a stream of
+    // new lines, then random hits and misses follow. Operations on one set
+    // are 512 bundles apart, far more than the four cycles a touch needs
+    // before it counts.
+    task automatic check_replacement();
+      localparam int STREAM = 3;
+      localparam int RANDOM = 8;
+      int        hot_reads[longint];
+      bit [35:0] line;
+      bit [95:0] slots[8];
+      int        bank;
+      int        hot_a, hot_b, tag;
+      int        mismatches;
+      int        stream_reads;
+      bit        is_store;
+
+      foreach (plru_valid[b, s, w]) plru_valid[b][s][w] = 1'b0;
+      foreach (plru_tree[b, s]) plru_tree[b][s] = 3'b000;
+      foreach (victims[b]) victims[b].delete();
+      read_lines.delete();
+      write_lines.delete();
+      mismatches = 0;
+
+      for (int step = 0; step < 4 + 3 * STREAM + RANDOM; step++) begin
+        for (int set = 0; set < 256; set++) begin
+          hot_a = set % 4;
+          hot_b = (hot_a + 1 + (set / 4) % 3) % 4;
+          for (int b = 0; b < 8; b++) begin
+            bit [47:0] addr;
+            if (step < 4) begin
+              tag = step;
+              is_store = 1'b1;
+            end else if (step < 4 + 3 * STREAM) begin
+              case ((step - 4) % 3)
+                0:       tag = hot_a;
+                1:       tag = hot_b;
+                default: tag = 4 + (step - 4) / 3;
+              endcase
+              is_store = (step - 4) % 3 == 2;
+            end else if (chance(40)) begin
+              tag = step;
+              is_store = 1'b1;
+            end else begin
+              tag = plru_tag[b][set][urand(4)];
+              is_store = chance(30);
+            end
+            addr = address(BASE0, 16 + tag, set, b, (set + b + step) % 32);
+            slots[b] = is_store ? store(4'(CL_STORE_1 + (set + b + step) % 4), 6'd0, addr)
+                                : load(CL_LOAD_REPORT, 6'(1 + b), addr);
+            plru_access(addr, tag);
+            if (step == 0) begin
+              hot_reads[longint'(line_of(address(BASE0, 16 + hot_a, set, b, 0)))] = 0;
+              hot_reads[longint'(line_of(address(BASE0, 16 + hot_b, set, b, 0)))] = 0;
+            end
+          end
+          push(slots[0], slots[1], slots[2], slots[3]);
+          push(slots[4], slots[5], slots[6], slots[7]);
+        end
+        wait_accepted();
+        if (step == 3 + 3 * STREAM) begin
+          quiesce();
+          stream_reads = read_lines.size();
+        end
+      end
+      quiesce();
+
+      // Hot lines come in once only while they are hot
+      for (int i = 0; i < stream_reads; i++) begin
+        if (hot_reads.exists(longint'(read_lines[i]))) begin
+          hot_reads[longint'(read_lines[i])]++;
+          if (hot_reads[longint'(read_lines[i])] == 2) fail($sformatf("hot line %09h fetched again over AXI", read_lines[i]));
+        end
+      end
+
+      // Evictions in the order of the reference, with the first few mismatches printed
+      foreach (write_lines[i]) begin
+        line = write_lines[i];
+        bank = int'(line[2:0]);
+        if (victims[bank].size() == 0) begin
+          fail($sformatf("bank %0d wrote back line %09h beyond the expected victims", bank, line));
+        end else begin
+          if (line != victims[bank][0]) begin
+            mismatches++;
+            if (mismatches <= 8) fail($sformatf("bank %0d evicted line %09h, the pseudo-LRU victim is %09h", bank, line, victims[bank][0]));
+          end
+          void'(victims[bank].pop_front());
+        end
+      end
+      if (mismatches > 8) fail($sformatf("%0d evictions in all differ from the pseudo-LRU victim", mismatches));
+      foreach (victims[b])
+        if (victims[b].size() != 0) fail($sformatf("bank %0d wrote back %0d lines fewer than expected", b, victims[b].size()));
+    endtask
+
     function automatic real rate_over(int first, int last);
       int operations;
       if (last <= first) return 0.0;
@@ -915,6 +1064,14 @@ module mtu_tb;
       viol_ready_percent = 100;
       check_status();
       if (l2_writes == 0) fail("no eviction happened");
+
+      // Replacement order from empty sets
+      start(standard_config());
+      l2_latency_min   = 2;
+      l2_latency_max   = 8;
+      l2_ready_percent = 100;
+      check_replacement();
+      check_status();
     endtask
 
     // 3. Store to load forwarding
@@ -945,6 +1102,20 @@ module mtu_tb;
         push(slot(KIND_LOAD, CL_LOAD_REPORT, 6'd5, 6'd0, 6'd0, 2'd3, line_addr & ~48'h7));
       end
       quiesce();
+
+      // Double stores forwarded from every store-queue entry, three times over.
+      // The second pass changes every tag written by the first.
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < 48; k++) begin
+          line_addr = address(BASE0, 0, 5, k % 8, 2 * (k / 8));
+          push(slot(KIND_STORE, 4'(CL_STORE_1 + (k + 2 * pass) % 4), 6'd0, 6'd0, 6'd0, 2'd3, line_addr));
+          if (k % 3 == 1) push(alu(CL_QUIET, 6'd9, 6'd9, 6'd9));
+          push(load(CL_LOAD_REPORT, 6'd1, line_addr + 48'h4),
+               slot(KIND_LOAD, CL_LOAD_REPORT, 6'd2, 6'd0, 6'd0, 2'd3, line_addr),
+               load(CL_LOAD_REPORT, 6'd3, line_addr));
+        end
+        quiesce();
+      end
 
       // Behind a miss
       l2_latency_min = 60;
@@ -1057,6 +1228,28 @@ module mtu_tb;
       viol_ready_percent = 100;
       trace_gap_percent = 0;
       l2_ready_percent = 100;
+
+      // Bundles of up to four reporting instructions against a slow port
+      for (int phase = 0; phase < 3; phase++) begin
+        viol_ready_percent = phase == 0 ? 0 : (phase == 1 ? 25 : 60);
+        for (int k = 0; k < 120; k++) begin
+          bit [95:0] s[4];
+          for (int i = 0; i < 4; i++) begin
+            int pick;
+            pick = k % 3 == 0 ? 0 : urand(20);
+            if (pick < 12) s[i] = alu(CL_ALU_REPORT, 6'(urand(8)), 6'(urand(8)), 6'(urand(8)));
+            else if (pick < 17) s[i] = alu(CL_QUIET, 6'(urand(8)), 6'(urand(8)), 6'(urand(8)));
+            else s[i] = '0;
+          end
+          push(s[0], s[1], s[2], s[3]);
+        end
+        if (phase == 0) begin
+          cycles(200);
+          viol_ready_percent = 15;
+        end
+        quiesce();
+      end
+      viol_ready_percent = 100;
     endtask
 
     // 6. Error responses on fills and evictions
@@ -1109,6 +1302,47 @@ module mtu_tb;
       quiesce();
       for (int k = 0; k < 6; k++) push(load(CL_LOAD_REPORT, 6'd2, address(BASE0, k % 3, 51, 6, k)));
       quiesce();
+
+      // Four failed evictions queued while the violation port is held, from
+      // banks 0 to 3, then 4 to 7. Line bit 7 (set bit 4) is 0 in every line of
+      // rounds 0 and 1, 1 in round 2, mixed in round 3.
+      for (int round = 0; round < 4; round++) begin
+        int set_index[4];
+        int first_bank;
+        int errors_before;
+        bit [95:0] s[4];
+        first_bank = 4 * (round % 2);
+        for (int b = 0; b < 4; b++) set_index[b] = 36 + 64 * (round / 2) + 16 * (round < 2 ? 0 : (round == 2 ? 1 : b % 2));
+        for (int b = 0; b < 4; b++) s[b] = store(4'(CL_STORE_1 + b), 6'd0, address(BASE3, 0, set_index[b], first_bank + b, 1 + b));
+        push(s[0], s[1], s[2], s[3]);
+        quiesce();
+
+        errors_before = l2_write_errors;
+        viol_ready_percent = 0;
+        for (int k = 0; k < 3; k++) begin
+          for (int i = 0; i < 4; i++) s[i] = alu(CL_ALU_REPORT, 6'(urand(8)), 6'(urand(8)), 6'(urand(8)));
+          push(s[0], s[1], s[2], s[3]);
+        end
+        for (int t = 1; t <= 4; t++) begin
+          for (int b = 0; b < 4; b++) s[b] = load(CL_QUIET, 6'd0, address(BASE0, t, set_index[b], first_bank + b, 0));
+          push(s[0], s[1], s[2], s[3]);
+        end
+        wait_accepted();
+        begin
+          longint start_cycle;
+          start_cycle = cycle;
+          while (l2_write_errors - errors_before < 4) begin
+            @(posedge clk);
+            if (cycle - start_cycle > 3000) begin
+              fail($sformatf("round %0d: %0d of 4 evictions failed with the violation port held", round, l2_write_errors - errors_before));
+              break;
+            end
+          end
+        end
+        cycles(60);
+        viol_ready_percent = 100;
+        quiesce();
+      end
       check_status();
     endtask
 
@@ -1602,6 +1836,10 @@ module mtu_tb;
       bus_expected.push_back({1'b1, 1'b0, 6'd0, 20'd0, line});
       model.forget_line(line);
     end
+
+    // AXI line addresses
+    if (rst_n && axi_arvalid && axi_arready) read_lines.push_back(axi_araddr[39:4]);
+    if (rst_n && axi_awvalid && axi_awready) write_lines.push_back(axi_awaddr[39:4]);
 
     if (l2_busy) begin
       last_axi_busy = cycle;

@@ -38,8 +38,9 @@ VSS, worst pin                 11.8 mV          1.69%
 Top limit                      12.6 mV          1.8%
 =============================  ===============  ===========
 
-The two rows need straps or vias that reach them, for example a macro grid
-halo that ends short of the last row, before the drop can be signed off.
-This was not rerun, since the grid stage feeds every later stage. Not
-checked: the drop at the workload's activity, the partitions' logic
-current, and current density.
+The partitions' macro grid now has a halo of 0.81 um, inside the 1.08 um
+that the rows keep from a partition. The grid stage was rerun in scratch
+with it, and both outer rails then carry 907 via shapes like the inner
+ones. The later stages were not rerun on that grid, so the drop with it
+was not computed. Not checked: the drop at the workload's activity, the
+partitions' logic current, and current density.

@@ -43,8 +43,8 @@ module mtu_tb;
   // Design
   // ===========================================================================
 
-  logic         rst_n      = 1'b0;
-  logic         ring_rst_n = 1'b0;
+  logic         rst_n      = 1'b1;
+  logic         ring_rst_n = 1'b1;
   logic         trace_valid = 1'b0;
   logic         trace_ready;
   logic [383:0] trace_data = '0;
@@ -86,6 +86,15 @@ module mtu_tb;
   logic         scan_mode = 1'b0;
   logic [43:0]  scan_in   = '0;
   logic [43:0]  scan_out;
+
+  // Both resets fall before the first clock edge. Held low from time 0 they
+  // would have no falling edge, and the reset synchronizers would keep their
+  // start state until the first clock edge.
+  initial begin
+    #0.05;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+  end
 
   mtu_top dut (
     .clk            (clk),

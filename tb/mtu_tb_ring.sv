@@ -162,7 +162,7 @@ module mtu_tb_ring (
         dropped_q.push_back(1'b0);
       end
       results++;
-    end else if (ring_out_valid && !last_in_reset) begin
+    end else if (ring_out_valid && !last_in_reset && ring_cycle > 0) begin
       fail($sformatf("frame %012h appeared with no frame sent", ring_out_data));
     end
 

@@ -1,0 +1,15 @@
+name,figure,value
+mtu_bank,bench_hit_latency,8
+mtu_bank,bench_lookup_rate,2
+mtu_bank,cell_area_um2,2927.4
+mtu_bank,core_area_um2,19092
+mtu_bank,die_area_um2,19545.7
+mtu_bank,excepted_endpoints,0
+mtu_bank,exceptions,4
+mtu_bank,hold_slack_ns,0.006466
+mtu_bank,period_ns,1.25
+mtu_bank,power_mw,64.7706
+mtu_bank,setup_slack_ns,0.030567
+mtu_bank,synth_cells,21452
+mtu_bank,timed_endpoints,13730
+mtu_bank,wire_length_um,216690

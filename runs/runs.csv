@@ -23,3 +23,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 111,2026-12-25,working copy after bec8052,mtu_bank,signoff,0.0306,0.000,0.0065,0,0,19545.7,second repair_design round on new routes splits the scan_en net; SE slew under 0.32 ns; skew 45.0 ps SS; IR 0.26%; 22687 cells; SLVT 24.2%
 029,2026-12-25,working copy after bec8052,mtu_top,signoff,-0.997,,-0.034,,,,SIGNOFF FAIL: no final database; lock design goals pass; func FF hold -33.7 ps and shift SS setup +292.6 ps timed on the clock-tree database
 112,2026-12-25,91550be,mtu_bank,signoff record,0.0306,0.000,0.0065,0,0,19545.7,database of run 111 recorded in runs/signoff.csv; gatesim failures traced to the testbench's reset start
+113,2026-12-25,5b6985c,mtu_bank,gatesim,,,,,,,22 of 24 gate-level items pass on the synthesized and final netlists of run 111; only two_stores fails

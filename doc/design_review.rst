@@ -10,9 +10,10 @@ both reviews has a row in the table of section 1.
 ===========
 
 The findings are listed in the following table. Rows F1 to F9 come from the
-first review and rows S1 to S6 from the second. Bench runs are named by
-their ``+test`` argument, and the Murphi models are run by ``make model``.
-The status tells whether the fix is in the RTL.
+first review, rows S1 to S6 from the second, and row L1 from the layout runs
+of the top. Bench runs are named by their ``+test`` argument, and the Murphi
+models are run by ``make model``.
+The status tells whether the fix is in the RTL or in the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +173,16 @@ The status tells whether the fix is in the RTL.
        low and the pipeline drains first.
      - ``ring``
      - fixed
+   * - L1
+     - The planned 40 um spine carried up to 3,425 crossing nets on about
+       1,600 horizontal tracks. Global routing of the top overflowed by
+       794,434 and detailed routing could not start.
+     - high
+     - Spine of 119.88 um and an outline of 815.40 x 407.70 um at the same
+       2:1 ratio, with ``clk`` entering under the middle channel
+       (Specification, section 9.1).
+     - runs 026, 027 and 030 (top routing)
+     - floorplan
 
 2. Open items
 =============

@@ -5,7 +5,7 @@ pheasant-mtu integration notes
 1. Design
 =========
 
-``mtu_top`` is a hard macro of 640 x 320 um in ASAP7 that contains one
+``mtu_top`` is a hard macro of 815.40 x 407.70 um in ASAP7 that contains one
 metadata translation and cache engine with eight ``mtu_bank`` partitions and
 96 fakeram macros. The chip carries eight copies, one for each monitored
 application core. Each copy connects to its core's trace and violation ports,
@@ -174,6 +174,7 @@ latency and lookup rate from the testbench, stand against their targets in
 the README, and the items not yet met are listed there. Two items are open.
 Two stores per bundle do not reach two lookups per cycle (Design review,
 section 2). The top's own logic is about four times its planned size and
-fails the size check (Specification, section 12.1), so the outline of 640 x
-320 um, which rests on the planned size, can still grow. Figures that rest on
+fails the size check (Specification, section 12.1). The outline of 815.40 x
+407.70 um is set by the routing demand along the spine (Specification,
+section 9.1). Figures that rest on
 the typical-only fakeram timing model are estimates.

@@ -1070,10 +1070,10 @@ only when the synchronized request is seen.
 8.2 Clock tree
 --------------
 
-``clk`` enters at the middle of the south edge, runs up the middle channel to
-the centre of the spine, and is distributed along the spine as a balanced
-tree to the top logic and to the clock pin of each partition, at the middle
-of its spine edge. The insertion delay from the ``clk`` pin to every
+``clk`` enters at the south edge under the middle channel, runs up the
+channel to the centre of the spine, and is distributed along the spine as a
+balanced tree to the top logic and to the clock pin of each partition, at the
+middle of its spine edge. The insertion delay from the ``clk`` pin to every
 flip-flop and macro clock pin, partitions included, must be at most 595 ps at
 every corner, and the skew at most 100 ps. The budget is divided as given in
 the following table.
@@ -1087,7 +1087,7 @@ the following table.
      - Route
    * - Top tree, ``clk`` pin to partition clock pins
      - 300 ps
-     - about 384 um
+     - about 430 um
    * - Partition tree, clock pin to its sinks
      - 250 ps
      - up to about 210 um
@@ -1095,11 +1095,11 @@ the following table.
      - 45 ps
      -
 
-The route to a partition pin runs 160 um from the south edge to the spine
-centre and up to 224 um along the spine. The top's own flip-flops are balanced
+The route to a partition pin runs 204 um from the south edge to the spine
+centre and up to 226 um along the spine. The top's own flip-flops are balanced
 against the partition sinks and not against the partition clock pins, so that
-the skew limit holds across the hierarchy. The far corners of the two columns
-lie about 640 um of route from the ``clk`` pin and are reached within the same
+the skew limit holds across the hierarchy. The far corners of the west column
+lie about 900 um of route from the ``clk`` pin and are reached within the same
 550 ps. Each tree is built to half of the skew limit (50 ps). Macro clock pins
 are timed with the typical-only model, so their insertion figures are
 estimates.
@@ -1114,11 +1114,11 @@ the same corner.
 9.1 Top level
 -------------
 
-The top outline is a 2:1 rectangle of 640 x 320 um. The partitions stand in
-two rows of four, the south row (``u_bank0`` to ``u_bank3``) in R0 and the
-north row (``u_bank4`` to ``u_bank7``) mirrored about the x axis, so that
-each partition faces the spine with its pin edge. The outline follows from
-the regions in the following table.
+The top outline is a 2:1 rectangle of 815.40 x 407.70 um. The partitions
+stand in two rows of four, the south row (``u_bank0`` to ``u_bank3``) in R0
+and the north row (``u_bank4`` to ``u_bank7``) mirrored about the x axis, so
+that each partition faces the spine with its pin edge. The outline follows
+from the regions in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1128,35 +1128,48 @@ the regions in the following table.
      - Size (um)
      - Contents
    * - West column
-     - 26 x 312
+     - 200.02 wide
      - Intake, translation, bundle queue, policy and store queue, next to
        the trace and violation pins
    * - Partitions
-     - 4 x 140 wide, 136 tall
+     - 4 x 140.02 wide, 139.59 tall
      - Eight ``mtu_bank`` instances
    * - Channels between partitions
-     - 3 x 10 wide
+     - 3 x 10.31 wide
      - Plain channels, no logic
    * - East column
-     - 24 x 312
+     - 24.35 wide
      - AXI manager next to the AXI pins
    * - Spine
-     - 560 x 40
-     - E3 queues, response return, eviction OR bus, clock trunk
+     - 591.03 x 119.88
+     - E3 queues, response return, eviction OR bus, clock tree
    * - South and north edge strips
-     - 2 x 4 tall
+     - 2 x 4.32 tall
      - Pin access
 
-The width is 26 + 4 x 140 + 3 x 10 + 24 = 640 um and the height is
-4 + 136 + 40 + 136 + 4 = 320 um. The plain channels stay below the 12 um
-limit of the specification. The column widths were set from the planned
-sizes, with the west-column units at 12,500 cells. The first synthesis puts
-these units at 60,485 cells, of which 7,549 are flip-flops (section 12). At
-the cell mix of section 9.2 they need about 7,500 um², which would fill 93% of
-the column's 8,100 um² and leave no room for the repeaters of the trace and
-violation buses. At 53% they need about 14,200 um², a column of about 46 um.
-The west column, and with it the outline, must therefore be widened unless
-the reductions of section 12 bring the units back toward the plan (estimate).
+The height is 4.32 + 139.59 + 119.88 + 139.59 + 4.32 = 407.70 um, and the
+width is twice the height. The plain channels stay below the 12 um limit of
+the specification.
+
+The spine height is set by the nets that run along it. The partitions block
+M2 to M6, so every top net between the west column, the spine registers and
+the partitions crosses the partition columns inside the spine or an edge
+strip. In the placed top, up to 3,425 nets cross a vertical line in the
+middle channel (run 026). The spine offers about 40 horizontal tracks per
+micron on M2, M4 and M6 after the global router's layer adjustments and the
+M6 straps, so these crossings alone need about 86 um, and the spine's own
+cells add their local wiring. The planned spine of 40 um routed with an
+overflow of 794,434, and the same netlist in a spine of 119.88 um (444 rows)
+with 1,443 (runs 026 and 027). The 2:1 ratio then sets the width, and the
+columns take what the partitions and channels leave, most of it on the west
+side, where the first synthesis puts 60,485 of the top's cells (section 12).
+At 53% those units would need a column of about 46 um, so the west column
+is set by the outline and not by its cells. The top's own cells fill about
+10% of the area outside the partitions.
+
+The columns are unequal, so the middle channel does not lie under the middle
+of the south edge. ``clk`` enters the south edge under the middle channel,
+at about x = 495.5 um, which keeps the trunk straight.
 
 Top signals route on M2 to M7, and only M7 crosses the partitions. M8 and M9
 carry power only. The pins are placed as given in the following table.
@@ -1172,15 +1185,16 @@ carry power only. The pins are placed as given in the following table.
    * - West
      - ``trace_*``, ``viol_*``
      - 452
-     - about 0.7 um
+     - about 0.6 um (trace), 1.3 um (violation)
    * - East
      - ``axi_*``
      - 406
-     - about 0.8 um
+     - about 1.0 um
    * - South
-     - ``ring_*`` at the west end, ``clk`` at the middle, resets, ``scan_*``
+     - ``ring_*`` at the west end, ``clk`` under the middle channel, resets,
+       ``scan_*``
      - 192
-     - about 3 um
+     - about 2.5 um
 
 9.2 Partition
 -------------
@@ -1316,8 +1330,10 @@ The bumps are 16 x 16 um pads centred on the M9 straps. The straps are
 1.6 um wide and alternate between ``VDD`` and ``VSS`` every 25 um, the first
 ``VDD`` strap at x = 21.04 um and the first ``VSS`` strap at x = 46.04 um.
 Each net therefore has a bump column every 50 um. Along a strap the bumps
-stand 50 um apart from y = 35 um, which gives 13 columns of six bumps for
-each net and 156 bumps in all. The drop analysis feeds each bump at three
+stand 50 um apart from y = 35 um, which gives 16 columns of seven bumps for
+each net and 224 bumps in all. The feed points are listed in the top's
+sign-off configuration, written by scripts/power_sources.py from the bumps
+that the grid stage draws. The drop analysis feeds each bump at three
 points on its strap, at its centre and 6 um above and below it.
 
 The static drop may be at most 2.5% of the supply on each rail. The drops of

@@ -27,7 +27,7 @@ FLAT_STA      := python3 $(ROOT)/scripts/flat_sta.py
 TOP_FLOORPLAN := openroad -python -exit $(ROOT)/scripts/check_top_floorplan.py
 VT_SHARE      := python3 $(ROOT)/scripts/vt_share.py
 
-OWN_CHECKS := check-flat check-top-floorplan check-vt check-scan-shift-bank check-scan-shift-top check-reset-x
+OWN_CHECKS := check-flat check-top-floorplan check-vt check-power-sources check-scan-shift-bank check-scan-shift-top check-reset-x
 
 .PHONY: check-own check-own-fail $(OWN_CHECKS)
 
@@ -70,6 +70,12 @@ check-top-floorplan:
 check-vt:
 	$(VT_SHARE) $(TOP_NETLIST) $(BANK_NETLIST) $(CHECKS_OUT)/vt_share.json
 
+# The drop analysis of the top must be fed at the bumps that the grid drew
+POWER_SOURCES := python3 $(ROOT)/scripts/power_sources.py
+
+check-power-sources:
+	$(POWER_SOURCES) --check $(ROOT)/build/mtu_top/bumps.txt $(ROOT)/signoff/mtu_top.toml
+
 # -----------------------------------------------------------------------------
 # Each check fails on a bad input
 # -----------------------------------------------------------------------------
@@ -111,6 +117,8 @@ FAIL_CHANNEL := $(TOP_FLOORPLAN) $(CASES)/wide_channel_top.def $(CASES)/sparse_b
 FAIL_OUTLINE := $(TOP_FLOORPLAN) $(CASES)/long_outline_top.def $(CASES)/sparse_bank.def \
                 $(FAIL_OUT)/top_floorplan_outline.json $(CASES)/bank_outline.lef
 
+FAIL_BUMPS := $(POWER_SOURCES) --check $(CASES)/moved_bump.txt $(ROOT)/signoff/mtu_top.toml
+
 FAIL_VT := $(VT_SHARE) $(CASES)/slvt_heavy_top.v $(CASES)/late_clock_bank.v $(FAIL_OUT)/vt_share.json
 
 check-own-fail: check-sim-fail
@@ -119,3 +127,4 @@ check-own-fail: check-sim-fail
 	$(call expect_failure,top-channel,$(FAIL_CHANNEL),u_bank0 to u_bank1 is 14.000 um)
 	$(call expect_failure,top-outline,$(FAIL_OUTLINE),^FAIL  outline .*ratio 2.197,^FAIL  utilization .*14.9%)
 	$(call expect_failure,vt-share,$(FAIL_VT),^FAIL  SLVT 41.4%)
+	$(call expect_failure,power-sources,$(FAIL_BUMPS),^power_sources: FAIL)

@@ -95,129 +95,180 @@ stage  = "layout"
 reason = "the top's own chains are tied through in the RTL and stitched by placement after global placement"
 
 # Static drop, fed at the M9 bump array of the power grid: three points on
-# the strap under each 16 um bump, 50 um apart along each strap
+# the strap under each 16 um bump, 50 um apart along each strap. The lists
+# are written by scripts/power_sources.py from the grid stage's bumps.txt.
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9",  21.040,  29.000], ["M9",  21.040,  35.000], ["M9",  21.040,  41.000], ["M9",  21.040,  79.000],
-    ["M9",  21.040,  85.000], ["M9",  21.040,  91.000], ["M9",  21.040, 129.000], ["M9",  21.040, 135.000],
-    ["M9",  21.040, 141.000], ["M9",  21.040, 179.000], ["M9",  21.040, 185.000], ["M9",  21.040, 191.000],
-    ["M9",  21.040, 229.000], ["M9",  21.040, 235.000], ["M9",  21.040, 241.000], ["M9",  21.040, 279.000],
-    ["M9",  21.040, 285.000], ["M9",  21.040, 291.000], ["M9",  71.040,  29.000], ["M9",  71.040,  35.000],
-    ["M9",  71.040,  41.000], ["M9",  71.040,  79.000], ["M9",  71.040,  85.000], ["M9",  71.040,  91.000],
-    ["M9",  71.040, 129.000], ["M9",  71.040, 135.000], ["M9",  71.040, 141.000], ["M9",  71.040, 179.000],
-    ["M9",  71.040, 185.000], ["M9",  71.040, 191.000], ["M9",  71.040, 229.000], ["M9",  71.040, 235.000],
-    ["M9",  71.040, 241.000], ["M9",  71.040, 279.000], ["M9",  71.040, 285.000], ["M9",  71.040, 291.000],
-    ["M9", 121.040,  29.000], ["M9", 121.040,  35.000], ["M9", 121.040,  41.000], ["M9", 121.040,  79.000],
-    ["M9", 121.040,  85.000], ["M9", 121.040,  91.000], ["M9", 121.040, 129.000], ["M9", 121.040, 135.000],
-    ["M9", 121.040, 141.000], ["M9", 121.040, 179.000], ["M9", 121.040, 185.000], ["M9", 121.040, 191.000],
-    ["M9", 121.040, 229.000], ["M9", 121.040, 235.000], ["M9", 121.040, 241.000], ["M9", 121.040, 279.000],
-    ["M9", 121.040, 285.000], ["M9", 121.040, 291.000], ["M9", 171.040,  29.000], ["M9", 171.040,  35.000],
-    ["M9", 171.040,  41.000], ["M9", 171.040,  79.000], ["M9", 171.040,  85.000], ["M9", 171.040,  91.000],
-    ["M9", 171.040, 129.000], ["M9", 171.040, 135.000], ["M9", 171.040, 141.000], ["M9", 171.040, 179.000],
-    ["M9", 171.040, 185.000], ["M9", 171.040, 191.000], ["M9", 171.040, 229.000], ["M9", 171.040, 235.000],
-    ["M9", 171.040, 241.000], ["M9", 171.040, 279.000], ["M9", 171.040, 285.000], ["M9", 171.040, 291.000],
-    ["M9", 221.040,  29.000], ["M9", 221.040,  35.000], ["M9", 221.040,  41.000], ["M9", 221.040,  79.000],
-    ["M9", 221.040,  85.000], ["M9", 221.040,  91.000], ["M9", 221.040, 129.000], ["M9", 221.040, 135.000],
-    ["M9", 221.040, 141.000], ["M9", 221.040, 179.000], ["M9", 221.040, 185.000], ["M9", 221.040, 191.000],
-    ["M9", 221.040, 229.000], ["M9", 221.040, 235.000], ["M9", 221.040, 241.000], ["M9", 221.040, 279.000],
-    ["M9", 221.040, 285.000], ["M9", 221.040, 291.000], ["M9", 271.040,  29.000], ["M9", 271.040,  35.000],
-    ["M9", 271.040,  41.000], ["M9", 271.040,  79.000], ["M9", 271.040,  85.000], ["M9", 271.040,  91.000],
-    ["M9", 271.040, 129.000], ["M9", 271.040, 135.000], ["M9", 271.040, 141.000], ["M9", 271.040, 179.000],
-    ["M9", 271.040, 185.000], ["M9", 271.040, 191.000], ["M9", 271.040, 229.000], ["M9", 271.040, 235.000],
-    ["M9", 271.040, 241.000], ["M9", 271.040, 279.000], ["M9", 271.040, 285.000], ["M9", 271.040, 291.000],
-    ["M9", 321.040,  29.000], ["M9", 321.040,  35.000], ["M9", 321.040,  41.000], ["M9", 321.040,  79.000],
-    ["M9", 321.040,  85.000], ["M9", 321.040,  91.000], ["M9", 321.040, 129.000], ["M9", 321.040, 135.000],
-    ["M9", 321.040, 141.000], ["M9", 321.040, 179.000], ["M9", 321.040, 185.000], ["M9", 321.040, 191.000],
-    ["M9", 321.040, 229.000], ["M9", 321.040, 235.000], ["M9", 321.040, 241.000], ["M9", 321.040, 279.000],
-    ["M9", 321.040, 285.000], ["M9", 321.040, 291.000], ["M9", 371.040,  29.000], ["M9", 371.040,  35.000],
-    ["M9", 371.040,  41.000], ["M9", 371.040,  79.000], ["M9", 371.040,  85.000], ["M9", 371.040,  91.000],
-    ["M9", 371.040, 129.000], ["M9", 371.040, 135.000], ["M9", 371.040, 141.000], ["M9", 371.040, 179.000],
-    ["M9", 371.040, 185.000], ["M9", 371.040, 191.000], ["M9", 371.040, 229.000], ["M9", 371.040, 235.000],
-    ["M9", 371.040, 241.000], ["M9", 371.040, 279.000], ["M9", 371.040, 285.000], ["M9", 371.040, 291.000],
-    ["M9", 421.040,  29.000], ["M9", 421.040,  35.000], ["M9", 421.040,  41.000], ["M9", 421.040,  79.000],
-    ["M9", 421.040,  85.000], ["M9", 421.040,  91.000], ["M9", 421.040, 129.000], ["M9", 421.040, 135.000],
-    ["M9", 421.040, 141.000], ["M9", 421.040, 179.000], ["M9", 421.040, 185.000], ["M9", 421.040, 191.000],
-    ["M9", 421.040, 229.000], ["M9", 421.040, 235.000], ["M9", 421.040, 241.000], ["M9", 421.040, 279.000],
-    ["M9", 421.040, 285.000], ["M9", 421.040, 291.000], ["M9", 471.040,  29.000], ["M9", 471.040,  35.000],
-    ["M9", 471.040,  41.000], ["M9", 471.040,  79.000], ["M9", 471.040,  85.000], ["M9", 471.040,  91.000],
-    ["M9", 471.040, 129.000], ["M9", 471.040, 135.000], ["M9", 471.040, 141.000], ["M9", 471.040, 179.000],
-    ["M9", 471.040, 185.000], ["M9", 471.040, 191.000], ["M9", 471.040, 229.000], ["M9", 471.040, 235.000],
-    ["M9", 471.040, 241.000], ["M9", 471.040, 279.000], ["M9", 471.040, 285.000], ["M9", 471.040, 291.000],
-    ["M9", 521.040,  29.000], ["M9", 521.040,  35.000], ["M9", 521.040,  41.000], ["M9", 521.040,  79.000],
-    ["M9", 521.040,  85.000], ["M9", 521.040,  91.000], ["M9", 521.040, 129.000], ["M9", 521.040, 135.000],
-    ["M9", 521.040, 141.000], ["M9", 521.040, 179.000], ["M9", 521.040, 185.000], ["M9", 521.040, 191.000],
-    ["M9", 521.040, 229.000], ["M9", 521.040, 235.000], ["M9", 521.040, 241.000], ["M9", 521.040, 279.000],
-    ["M9", 521.040, 285.000], ["M9", 521.040, 291.000], ["M9", 571.040,  29.000], ["M9", 571.040,  35.000],
-    ["M9", 571.040,  41.000], ["M9", 571.040,  79.000], ["M9", 571.040,  85.000], ["M9", 571.040,  91.000],
-    ["M9", 571.040, 129.000], ["M9", 571.040, 135.000], ["M9", 571.040, 141.000], ["M9", 571.040, 179.000],
-    ["M9", 571.040, 185.000], ["M9", 571.040, 191.000], ["M9", 571.040, 229.000], ["M9", 571.040, 235.000],
-    ["M9", 571.040, 241.000], ["M9", 571.040, 279.000], ["M9", 571.040, 285.000], ["M9", 571.040, 291.000],
-    ["M9", 621.040,  29.000], ["M9", 621.040,  35.000], ["M9", 621.040,  41.000], ["M9", 621.040,  79.000],
-    ["M9", 621.040,  85.000], ["M9", 621.040,  91.000], ["M9", 621.040, 129.000], ["M9", 621.040, 135.000],
-    ["M9", 621.040, 141.000], ["M9", 621.040, 179.000], ["M9", 621.040, 185.000], ["M9", 621.040, 191.000],
-    ["M9", 621.040, 229.000], ["M9", 621.040, 235.000], ["M9", 621.040, 241.000], ["M9", 621.040, 279.000],
-    ["M9", 621.040, 285.000], ["M9", 621.040, 291.000],
+    ["M9",   21.040,   29.000], ["M9",   21.040,   35.000], ["M9",   21.040,   41.000], ["M9",   21.040,   79.000],
+    ["M9",   21.040,   85.000], ["M9",   21.040,   91.000], ["M9",   21.040,  129.000], ["M9",   21.040,  135.000],
+    ["M9",   21.040,  141.000], ["M9",   21.040,  179.000], ["M9",   21.040,  185.000], ["M9",   21.040,  191.000],
+    ["M9",   21.040,  229.000], ["M9",   21.040,  235.000], ["M9",   21.040,  241.000], ["M9",   21.040,  279.000],
+    ["M9",   21.040,  285.000], ["M9",   21.040,  291.000], ["M9",   21.040,  329.000], ["M9",   21.040,  335.000],
+    ["M9",   21.040,  341.000], ["M9",   71.040,   29.000], ["M9",   71.040,   35.000], ["M9",   71.040,   41.000],
+    ["M9",   71.040,   79.000], ["M9",   71.040,   85.000], ["M9",   71.040,   91.000], ["M9",   71.040,  129.000],
+    ["M9",   71.040,  135.000], ["M9",   71.040,  141.000], ["M9",   71.040,  179.000], ["M9",   71.040,  185.000],
+    ["M9",   71.040,  191.000], ["M9",   71.040,  229.000], ["M9",   71.040,  235.000], ["M9",   71.040,  241.000],
+    ["M9",   71.040,  279.000], ["M9",   71.040,  285.000], ["M9",   71.040,  291.000], ["M9",   71.040,  329.000],
+    ["M9",   71.040,  335.000], ["M9",   71.040,  341.000], ["M9",  121.040,   29.000], ["M9",  121.040,   35.000],
+    ["M9",  121.040,   41.000], ["M9",  121.040,   79.000], ["M9",  121.040,   85.000], ["M9",  121.040,   91.000],
+    ["M9",  121.040,  129.000], ["M9",  121.040,  135.000], ["M9",  121.040,  141.000], ["M9",  121.040,  179.000],
+    ["M9",  121.040,  185.000], ["M9",  121.040,  191.000], ["M9",  121.040,  229.000], ["M9",  121.040,  235.000],
+    ["M9",  121.040,  241.000], ["M9",  121.040,  279.000], ["M9",  121.040,  285.000], ["M9",  121.040,  291.000],
+    ["M9",  121.040,  329.000], ["M9",  121.040,  335.000], ["M9",  121.040,  341.000], ["M9",  171.040,   29.000],
+    ["M9",  171.040,   35.000], ["M9",  171.040,   41.000], ["M9",  171.040,   79.000], ["M9",  171.040,   85.000],
+    ["M9",  171.040,   91.000], ["M9",  171.040,  129.000], ["M9",  171.040,  135.000], ["M9",  171.040,  141.000],
+    ["M9",  171.040,  179.000], ["M9",  171.040,  185.000], ["M9",  171.040,  191.000], ["M9",  171.040,  229.000],
+    ["M9",  171.040,  235.000], ["M9",  171.040,  241.000], ["M9",  171.040,  279.000], ["M9",  171.040,  285.000],
+    ["M9",  171.040,  291.000], ["M9",  171.040,  329.000], ["M9",  171.040,  335.000], ["M9",  171.040,  341.000],
+    ["M9",  221.040,   29.000], ["M9",  221.040,   35.000], ["M9",  221.040,   41.000], ["M9",  221.040,   79.000],
+    ["M9",  221.040,   85.000], ["M9",  221.040,   91.000], ["M9",  221.040,  129.000], ["M9",  221.040,  135.000],
+    ["M9",  221.040,  141.000], ["M9",  221.040,  179.000], ["M9",  221.040,  185.000], ["M9",  221.040,  191.000],
+    ["M9",  221.040,  229.000], ["M9",  221.040,  235.000], ["M9",  221.040,  241.000], ["M9",  221.040,  279.000],
+    ["M9",  221.040,  285.000], ["M9",  221.040,  291.000], ["M9",  221.040,  329.000], ["M9",  221.040,  335.000],
+    ["M9",  221.040,  341.000], ["M9",  271.040,   29.000], ["M9",  271.040,   35.000], ["M9",  271.040,   41.000],
+    ["M9",  271.040,   79.000], ["M9",  271.040,   85.000], ["M9",  271.040,   91.000], ["M9",  271.040,  129.000],
+    ["M9",  271.040,  135.000], ["M9",  271.040,  141.000], ["M9",  271.040,  179.000], ["M9",  271.040,  185.000],
+    ["M9",  271.040,  191.000], ["M9",  271.040,  229.000], ["M9",  271.040,  235.000], ["M9",  271.040,  241.000],
+    ["M9",  271.040,  279.000], ["M9",  271.040,  285.000], ["M9",  271.040,  291.000], ["M9",  271.040,  329.000],
+    ["M9",  271.040,  335.000], ["M9",  271.040,  341.000], ["M9",  321.040,   29.000], ["M9",  321.040,   35.000],
+    ["M9",  321.040,   41.000], ["M9",  321.040,   79.000], ["M9",  321.040,   85.000], ["M9",  321.040,   91.000],
+    ["M9",  321.040,  129.000], ["M9",  321.040,  135.000], ["M9",  321.040,  141.000], ["M9",  321.040,  179.000],
+    ["M9",  321.040,  185.000], ["M9",  321.040,  191.000], ["M9",  321.040,  229.000], ["M9",  321.040,  235.000],
+    ["M9",  321.040,  241.000], ["M9",  321.040,  279.000], ["M9",  321.040,  285.000], ["M9",  321.040,  291.000],
+    ["M9",  321.040,  329.000], ["M9",  321.040,  335.000], ["M9",  321.040,  341.000], ["M9",  371.040,   29.000],
+    ["M9",  371.040,   35.000], ["M9",  371.040,   41.000], ["M9",  371.040,   79.000], ["M9",  371.040,   85.000],
+    ["M9",  371.040,   91.000], ["M9",  371.040,  129.000], ["M9",  371.040,  135.000], ["M9",  371.040,  141.000],
+    ["M9",  371.040,  179.000], ["M9",  371.040,  185.000], ["M9",  371.040,  191.000], ["M9",  371.040,  229.000],
+    ["M9",  371.040,  235.000], ["M9",  371.040,  241.000], ["M9",  371.040,  279.000], ["M9",  371.040,  285.000],
+    ["M9",  371.040,  291.000], ["M9",  371.040,  329.000], ["M9",  371.040,  335.000], ["M9",  371.040,  341.000],
+    ["M9",  421.040,   29.000], ["M9",  421.040,   35.000], ["M9",  421.040,   41.000], ["M9",  421.040,   79.000],
+    ["M9",  421.040,   85.000], ["M9",  421.040,   91.000], ["M9",  421.040,  129.000], ["M9",  421.040,  135.000],
+    ["M9",  421.040,  141.000], ["M9",  421.040,  179.000], ["M9",  421.040,  185.000], ["M9",  421.040,  191.000],
+    ["M9",  421.040,  229.000], ["M9",  421.040,  235.000], ["M9",  421.040,  241.000], ["M9",  421.040,  279.000],
+    ["M9",  421.040,  285.000], ["M9",  421.040,  291.000], ["M9",  421.040,  329.000], ["M9",  421.040,  335.000],
+    ["M9",  421.040,  341.000], ["M9",  471.040,   29.000], ["M9",  471.040,   35.000], ["M9",  471.040,   41.000],
+    ["M9",  471.040,   79.000], ["M9",  471.040,   85.000], ["M9",  471.040,   91.000], ["M9",  471.040,  129.000],
+    ["M9",  471.040,  135.000], ["M9",  471.040,  141.000], ["M9",  471.040,  179.000], ["M9",  471.040,  185.000],
+    ["M9",  471.040,  191.000], ["M9",  471.040,  229.000], ["M9",  471.040,  235.000], ["M9",  471.040,  241.000],
+    ["M9",  471.040,  279.000], ["M9",  471.040,  285.000], ["M9",  471.040,  291.000], ["M9",  471.040,  329.000],
+    ["M9",  471.040,  335.000], ["M9",  471.040,  341.000], ["M9",  521.040,   29.000], ["M9",  521.040,   35.000],
+    ["M9",  521.040,   41.000], ["M9",  521.040,   79.000], ["M9",  521.040,   85.000], ["M9",  521.040,   91.000],
+    ["M9",  521.040,  129.000], ["M9",  521.040,  135.000], ["M9",  521.040,  141.000], ["M9",  521.040,  179.000],
+    ["M9",  521.040,  185.000], ["M9",  521.040,  191.000], ["M9",  521.040,  229.000], ["M9",  521.040,  235.000],
+    ["M9",  521.040,  241.000], ["M9",  521.040,  279.000], ["M9",  521.040,  285.000], ["M9",  521.040,  291.000],
+    ["M9",  521.040,  329.000], ["M9",  521.040,  335.000], ["M9",  521.040,  341.000], ["M9",  571.040,   29.000],
+    ["M9",  571.040,   35.000], ["M9",  571.040,   41.000], ["M9",  571.040,   79.000], ["M9",  571.040,   85.000],
+    ["M9",  571.040,   91.000], ["M9",  571.040,  129.000], ["M9",  571.040,  135.000], ["M9",  571.040,  141.000],
+    ["M9",  571.040,  179.000], ["M9",  571.040,  185.000], ["M9",  571.040,  191.000], ["M9",  571.040,  229.000],
+    ["M9",  571.040,  235.000], ["M9",  571.040,  241.000], ["M9",  571.040,  279.000], ["M9",  571.040,  285.000],
+    ["M9",  571.040,  291.000], ["M9",  571.040,  329.000], ["M9",  571.040,  335.000], ["M9",  571.040,  341.000],
+    ["M9",  621.040,   29.000], ["M9",  621.040,   35.000], ["M9",  621.040,   41.000], ["M9",  621.040,   79.000],
+    ["M9",  621.040,   85.000], ["M9",  621.040,   91.000], ["M9",  621.040,  129.000], ["M9",  621.040,  135.000],
+    ["M9",  621.040,  141.000], ["M9",  621.040,  179.000], ["M9",  621.040,  185.000], ["M9",  621.040,  191.000],
+    ["M9",  621.040,  229.000], ["M9",  621.040,  235.000], ["M9",  621.040,  241.000], ["M9",  621.040,  279.000],
+    ["M9",  621.040,  285.000], ["M9",  621.040,  291.000], ["M9",  621.040,  329.000], ["M9",  621.040,  335.000],
+    ["M9",  621.040,  341.000], ["M9",  671.040,   29.000], ["M9",  671.040,   35.000], ["M9",  671.040,   41.000],
+    ["M9",  671.040,   79.000], ["M9",  671.040,   85.000], ["M9",  671.040,   91.000], ["M9",  671.040,  129.000],
+    ["M9",  671.040,  135.000], ["M9",  671.040,  141.000], ["M9",  671.040,  179.000], ["M9",  671.040,  185.000],
+    ["M9",  671.040,  191.000], ["M9",  671.040,  229.000], ["M9",  671.040,  235.000], ["M9",  671.040,  241.000],
+    ["M9",  671.040,  279.000], ["M9",  671.040,  285.000], ["M9",  671.040,  291.000], ["M9",  671.040,  329.000],
+    ["M9",  671.040,  335.000], ["M9",  671.040,  341.000], ["M9",  721.040,   29.000], ["M9",  721.040,   35.000],
+    ["M9",  721.040,   41.000], ["M9",  721.040,   79.000], ["M9",  721.040,   85.000], ["M9",  721.040,   91.000],
+    ["M9",  721.040,  129.000], ["M9",  721.040,  135.000], ["M9",  721.040,  141.000], ["M9",  721.040,  179.000],
+    ["M9",  721.040,  185.000], ["M9",  721.040,  191.000], ["M9",  721.040,  229.000], ["M9",  721.040,  235.000],
+    ["M9",  721.040,  241.000], ["M9",  721.040,  279.000], ["M9",  721.040,  285.000], ["M9",  721.040,  291.000],
+    ["M9",  721.040,  329.000], ["M9",  721.040,  335.000], ["M9",  721.040,  341.000], ["M9",  771.040,   29.000],
+    ["M9",  771.040,   35.000], ["M9",  771.040,   41.000], ["M9",  771.040,   79.000], ["M9",  771.040,   85.000],
+    ["M9",  771.040,   91.000], ["M9",  771.040,  129.000], ["M9",  771.040,  135.000], ["M9",  771.040,  141.000],
+    ["M9",  771.040,  179.000], ["M9",  771.040,  185.000], ["M9",  771.040,  191.000], ["M9",  771.040,  229.000],
+    ["M9",  771.040,  235.000], ["M9",  771.040,  241.000], ["M9",  771.040,  279.000], ["M9",  771.040,  285.000],
+    ["M9",  771.040,  291.000], ["M9",  771.040,  329.000], ["M9",  771.040,  335.000], ["M9",  771.040,  341.000]
 ]
 
 sources.VSS = [
-    ["M9",  46.040,  29.000], ["M9",  46.040,  35.000], ["M9",  46.040,  41.000], ["M9",  46.040,  79.000],
-    ["M9",  46.040,  85.000], ["M9",  46.040,  91.000], ["M9",  46.040, 129.000], ["M9",  46.040, 135.000],
-    ["M9",  46.040, 141.000], ["M9",  46.040, 179.000], ["M9",  46.040, 185.000], ["M9",  46.040, 191.000],
-    ["M9",  46.040, 229.000], ["M9",  46.040, 235.000], ["M9",  46.040, 241.000], ["M9",  46.040, 279.000],
-    ["M9",  46.040, 285.000], ["M9",  46.040, 291.000], ["M9",  96.040,  29.000], ["M9",  96.040,  35.000],
-    ["M9",  96.040,  41.000], ["M9",  96.040,  79.000], ["M9",  96.040,  85.000], ["M9",  96.040,  91.000],
-    ["M9",  96.040, 129.000], ["M9",  96.040, 135.000], ["M9",  96.040, 141.000], ["M9",  96.040, 179.000],
-    ["M9",  96.040, 185.000], ["M9",  96.040, 191.000], ["M9",  96.040, 229.000], ["M9",  96.040, 235.000],
-    ["M9",  96.040, 241.000], ["M9",  96.040, 279.000], ["M9",  96.040, 285.000], ["M9",  96.040, 291.000],
-    ["M9", 146.040,  29.000], ["M9", 146.040,  35.000], ["M9", 146.040,  41.000], ["M9", 146.040,  79.000],
-    ["M9", 146.040,  85.000], ["M9", 146.040,  91.000], ["M9", 146.040, 129.000], ["M9", 146.040, 135.000],
-    ["M9", 146.040, 141.000], ["M9", 146.040, 179.000], ["M9", 146.040, 185.000], ["M9", 146.040, 191.000],
-    ["M9", 146.040, 229.000], ["M9", 146.040, 235.000], ["M9", 146.040, 241.000], ["M9", 146.040, 279.000],
-    ["M9", 146.040, 285.000], ["M9", 146.040, 291.000], ["M9", 196.040,  29.000], ["M9", 196.040,  35.000],
-    ["M9", 196.040,  41.000], ["M9", 196.040,  79.000], ["M9", 196.040,  85.000], ["M9", 196.040,  91.000],
-    ["M9", 196.040, 129.000], ["M9", 196.040, 135.000], ["M9", 196.040, 141.000], ["M9", 196.040, 179.000],
-    ["M9", 196.040, 185.000], ["M9", 196.040, 191.000], ["M9", 196.040, 229.000], ["M9", 196.040, 235.000],
-    ["M9", 196.040, 241.000], ["M9", 196.040, 279.000], ["M9", 196.040, 285.000], ["M9", 196.040, 291.000],
-    ["M9", 246.040,  29.000], ["M9", 246.040,  35.000], ["M9", 246.040,  41.000], ["M9", 246.040,  79.000],
-    ["M9", 246.040,  85.000], ["M9", 246.040,  91.000], ["M9", 246.040, 129.000], ["M9", 246.040, 135.000],
-    ["M9", 246.040, 141.000], ["M9", 246.040, 179.000], ["M9", 246.040, 185.000], ["M9", 246.040, 191.000],
-    ["M9", 246.040, 229.000], ["M9", 246.040, 235.000], ["M9", 246.040, 241.000], ["M9", 246.040, 279.000],
-    ["M9", 246.040, 285.000], ["M9", 246.040, 291.000], ["M9", 296.040,  29.000], ["M9", 296.040,  35.000],
-    ["M9", 296.040,  41.000], ["M9", 296.040,  79.000], ["M9", 296.040,  85.000], ["M9", 296.040,  91.000],
-    ["M9", 296.040, 129.000], ["M9", 296.040, 135.000], ["M9", 296.040, 141.000], ["M9", 296.040, 179.000],
-    ["M9", 296.040, 185.000], ["M9", 296.040, 191.000], ["M9", 296.040, 229.000], ["M9", 296.040, 235.000],
-    ["M9", 296.040, 241.000], ["M9", 296.040, 279.000], ["M9", 296.040, 285.000], ["M9", 296.040, 291.000],
-    ["M9", 346.040,  29.000], ["M9", 346.040,  35.000], ["M9", 346.040,  41.000], ["M9", 346.040,  79.000],
-    ["M9", 346.040,  85.000], ["M9", 346.040,  91.000], ["M9", 346.040, 129.000], ["M9", 346.040, 135.000],
-    ["M9", 346.040, 141.000], ["M9", 346.040, 179.000], ["M9", 346.040, 185.000], ["M9", 346.040, 191.000],
-    ["M9", 346.040, 229.000], ["M9", 346.040, 235.000], ["M9", 346.040, 241.000], ["M9", 346.040, 279.000],
-    ["M9", 346.040, 285.000], ["M9", 346.040, 291.000], ["M9", 396.040,  29.000], ["M9", 396.040,  35.000],
-    ["M9", 396.040,  41.000], ["M9", 396.040,  79.000], ["M9", 396.040,  85.000], ["M9", 396.040,  91.000],
-    ["M9", 396.040, 129.000], ["M9", 396.040, 135.000], ["M9", 396.040, 141.000], ["M9", 396.040, 179.000],
-    ["M9", 396.040, 185.000], ["M9", 396.040, 191.000], ["M9", 396.040, 229.000], ["M9", 396.040, 235.000],
-    ["M9", 396.040, 241.000], ["M9", 396.040, 279.000], ["M9", 396.040, 285.000], ["M9", 396.040, 291.000],
-    ["M9", 446.040,  29.000], ["M9", 446.040,  35.000], ["M9", 446.040,  41.000], ["M9", 446.040,  79.000],
-    ["M9", 446.040,  85.000], ["M9", 446.040,  91.000], ["M9", 446.040, 129.000], ["M9", 446.040, 135.000],
-    ["M9", 446.040, 141.000], ["M9", 446.040, 179.000], ["M9", 446.040, 185.000], ["M9", 446.040, 191.000],
-    ["M9", 446.040, 229.000], ["M9", 446.040, 235.000], ["M9", 446.040, 241.000], ["M9", 446.040, 279.000],
-    ["M9", 446.040, 285.000], ["M9", 446.040, 291.000], ["M9", 496.040,  29.000], ["M9", 496.040,  35.000],
-    ["M9", 496.040,  41.000], ["M9", 496.040,  79.000], ["M9", 496.040,  85.000], ["M9", 496.040,  91.000],
-    ["M9", 496.040, 129.000], ["M9", 496.040, 135.000], ["M9", 496.040, 141.000], ["M9", 496.040, 179.000],
-    ["M9", 496.040, 185.000], ["M9", 496.040, 191.000], ["M9", 496.040, 229.000], ["M9", 496.040, 235.000],
-    ["M9", 496.040, 241.000], ["M9", 496.040, 279.000], ["M9", 496.040, 285.000], ["M9", 496.040, 291.000],
-    ["M9", 546.040,  29.000], ["M9", 546.040,  35.000], ["M9", 546.040,  41.000], ["M9", 546.040,  79.000],
-    ["M9", 546.040,  85.000], ["M9", 546.040,  91.000], ["M9", 546.040, 129.000], ["M9", 546.040, 135.000],
-    ["M9", 546.040, 141.000], ["M9", 546.040, 179.000], ["M9", 546.040, 185.000], ["M9", 546.040, 191.000],
-    ["M9", 546.040, 229.000], ["M9", 546.040, 235.000], ["M9", 546.040, 241.000], ["M9", 546.040, 279.000],
-    ["M9", 546.040, 285.000], ["M9", 546.040, 291.000], ["M9", 596.040,  29.000], ["M9", 596.040,  35.000],
-    ["M9", 596.040,  41.000], ["M9", 596.040,  79.000], ["M9", 596.040,  85.000], ["M9", 596.040,  91.000],
-    ["M9", 596.040, 129.000], ["M9", 596.040, 135.000], ["M9", 596.040, 141.000], ["M9", 596.040, 179.000],
-    ["M9", 596.040, 185.000], ["M9", 596.040, 191.000], ["M9", 596.040, 229.000], ["M9", 596.040, 235.000],
-    ["M9", 596.040, 241.000], ["M9", 596.040, 279.000], ["M9", 596.040, 285.000], ["M9", 596.040, 291.000],
-    ["M9", 646.040,  29.000], ["M9", 646.040,  35.000], ["M9", 646.040,  41.000], ["M9", 646.040,  79.000],
-    ["M9", 646.040,  85.000], ["M9", 646.040,  91.000], ["M9", 646.040, 129.000], ["M9", 646.040, 135.000],
-    ["M9", 646.040, 141.000], ["M9", 646.040, 179.000], ["M9", 646.040, 185.000], ["M9", 646.040, 191.000],
-    ["M9", 646.040, 229.000], ["M9", 646.040, 235.000], ["M9", 646.040, 241.000], ["M9", 646.040, 279.000],
-    ["M9", 646.040, 285.000], ["M9", 646.040, 291.000],
+    ["M9",   46.040,   29.000], ["M9",   46.040,   35.000], ["M9",   46.040,   41.000], ["M9",   46.040,   79.000],
+    ["M9",   46.040,   85.000], ["M9",   46.040,   91.000], ["M9",   46.040,  129.000], ["M9",   46.040,  135.000],
+    ["M9",   46.040,  141.000], ["M9",   46.040,  179.000], ["M9",   46.040,  185.000], ["M9",   46.040,  191.000],
+    ["M9",   46.040,  229.000], ["M9",   46.040,  235.000], ["M9",   46.040,  241.000], ["M9",   46.040,  279.000],
+    ["M9",   46.040,  285.000], ["M9",   46.040,  291.000], ["M9",   46.040,  329.000], ["M9",   46.040,  335.000],
+    ["M9",   46.040,  341.000], ["M9",   96.040,   29.000], ["M9",   96.040,   35.000], ["M9",   96.040,   41.000],
+    ["M9",   96.040,   79.000], ["M9",   96.040,   85.000], ["M9",   96.040,   91.000], ["M9",   96.040,  129.000],
+    ["M9",   96.040,  135.000], ["M9",   96.040,  141.000], ["M9",   96.040,  179.000], ["M9",   96.040,  185.000],
+    ["M9",   96.040,  191.000], ["M9",   96.040,  229.000], ["M9",   96.040,  235.000], ["M9",   96.040,  241.000],
+    ["M9",   96.040,  279.000], ["M9",   96.040,  285.000], ["M9",   96.040,  291.000], ["M9",   96.040,  329.000],
+    ["M9",   96.040,  335.000], ["M9",   96.040,  341.000], ["M9",  146.040,   29.000], ["M9",  146.040,   35.000],
+    ["M9",  146.040,   41.000], ["M9",  146.040,   79.000], ["M9",  146.040,   85.000], ["M9",  146.040,   91.000],
+    ["M9",  146.040,  129.000], ["M9",  146.040,  135.000], ["M9",  146.040,  141.000], ["M9",  146.040,  179.000],
+    ["M9",  146.040,  185.000], ["M9",  146.040,  191.000], ["M9",  146.040,  229.000], ["M9",  146.040,  235.000],
+    ["M9",  146.040,  241.000], ["M9",  146.040,  279.000], ["M9",  146.040,  285.000], ["M9",  146.040,  291.000],
+    ["M9",  146.040,  329.000], ["M9",  146.040,  335.000], ["M9",  146.040,  341.000], ["M9",  196.040,   29.000],
+    ["M9",  196.040,   35.000], ["M9",  196.040,   41.000], ["M9",  196.040,   79.000], ["M9",  196.040,   85.000],
+    ["M9",  196.040,   91.000], ["M9",  196.040,  129.000], ["M9",  196.040,  135.000], ["M9",  196.040,  141.000],
+    ["M9",  196.040,  179.000], ["M9",  196.040,  185.000], ["M9",  196.040,  191.000], ["M9",  196.040,  229.000],
+    ["M9",  196.040,  235.000], ["M9",  196.040,  241.000], ["M9",  196.040,  279.000], ["M9",  196.040,  285.000],
+    ["M9",  196.040,  291.000], ["M9",  196.040,  329.000], ["M9",  196.040,  335.000], ["M9",  196.040,  341.000],
+    ["M9",  246.040,   29.000], ["M9",  246.040,   35.000], ["M9",  246.040,   41.000], ["M9",  246.040,   79.000],
+    ["M9",  246.040,   85.000], ["M9",  246.040,   91.000], ["M9",  246.040,  129.000], ["M9",  246.040,  135.000],
+    ["M9",  246.040,  141.000], ["M9",  246.040,  179.000], ["M9",  246.040,  185.000], ["M9",  246.040,  191.000],
+    ["M9",  246.040,  229.000], ["M9",  246.040,  235.000], ["M9",  246.040,  241.000], ["M9",  246.040,  279.000],
+    ["M9",  246.040,  285.000], ["M9",  246.040,  291.000], ["M9",  246.040,  329.000], ["M9",  246.040,  335.000],
+    ["M9",  246.040,  341.000], ["M9",  296.040,   29.000], ["M9",  296.040,   35.000], ["M9",  296.040,   41.000],
+    ["M9",  296.040,   79.000], ["M9",  296.040,   85.000], ["M9",  296.040,   91.000], ["M9",  296.040,  129.000],
+    ["M9",  296.040,  135.000], ["M9",  296.040,  141.000], ["M9",  296.040,  179.000], ["M9",  296.040,  185.000],
+    ["M9",  296.040,  191.000], ["M9",  296.040,  229.000], ["M9",  296.040,  235.000], ["M9",  296.040,  241.000],
+    ["M9",  296.040,  279.000], ["M9",  296.040,  285.000], ["M9",  296.040,  291.000], ["M9",  296.040,  329.000],
+    ["M9",  296.040,  335.000], ["M9",  296.040,  341.000], ["M9",  346.040,   29.000], ["M9",  346.040,   35.000],
+    ["M9",  346.040,   41.000], ["M9",  346.040,   79.000], ["M9",  346.040,   85.000], ["M9",  346.040,   91.000],
+    ["M9",  346.040,  129.000], ["M9",  346.040,  135.000], ["M9",  346.040,  141.000], ["M9",  346.040,  179.000],
+    ["M9",  346.040,  185.000], ["M9",  346.040,  191.000], ["M9",  346.040,  229.000], ["M9",  346.040,  235.000],
+    ["M9",  346.040,  241.000], ["M9",  346.040,  279.000], ["M9",  346.040,  285.000], ["M9",  346.040,  291.000],
+    ["M9",  346.040,  329.000], ["M9",  346.040,  335.000], ["M9",  346.040,  341.000], ["M9",  396.040,   29.000],
+    ["M9",  396.040,   35.000], ["M9",  396.040,   41.000], ["M9",  396.040,   79.000], ["M9",  396.040,   85.000],
+    ["M9",  396.040,   91.000], ["M9",  396.040,  129.000], ["M9",  396.040,  135.000], ["M9",  396.040,  141.000],
+    ["M9",  396.040,  179.000], ["M9",  396.040,  185.000], ["M9",  396.040,  191.000], ["M9",  396.040,  229.000],
+    ["M9",  396.040,  235.000], ["M9",  396.040,  241.000], ["M9",  396.040,  279.000], ["M9",  396.040,  285.000],
+    ["M9",  396.040,  291.000], ["M9",  396.040,  329.000], ["M9",  396.040,  335.000], ["M9",  396.040,  341.000],
+    ["M9",  446.040,   29.000], ["M9",  446.040,   35.000], ["M9",  446.040,   41.000], ["M9",  446.040,   79.000],
+    ["M9",  446.040,   85.000], ["M9",  446.040,   91.000], ["M9",  446.040,  129.000], ["M9",  446.040,  135.000],
+    ["M9",  446.040,  141.000], ["M9",  446.040,  179.000], ["M9",  446.040,  185.000], ["M9",  446.040,  191.000],
+    ["M9",  446.040,  229.000], ["M9",  446.040,  235.000], ["M9",  446.040,  241.000], ["M9",  446.040,  279.000],
+    ["M9",  446.040,  285.000], ["M9",  446.040,  291.000], ["M9",  446.040,  329.000], ["M9",  446.040,  335.000],
+    ["M9",  446.040,  341.000], ["M9",  496.040,   29.000], ["M9",  496.040,   35.000], ["M9",  496.040,   41.000],
+    ["M9",  496.040,   79.000], ["M9",  496.040,   85.000], ["M9",  496.040,   91.000], ["M9",  496.040,  129.000],
+    ["M9",  496.040,  135.000], ["M9",  496.040,  141.000], ["M9",  496.040,  179.000], ["M9",  496.040,  185.000],
+    ["M9",  496.040,  191.000], ["M9",  496.040,  229.000], ["M9",  496.040,  235.000], ["M9",  496.040,  241.000],
+    ["M9",  496.040,  279.000], ["M9",  496.040,  285.000], ["M9",  496.040,  291.000], ["M9",  496.040,  329.000],
+    ["M9",  496.040,  335.000], ["M9",  496.040,  341.000], ["M9",  546.040,   29.000], ["M9",  546.040,   35.000],
+    ["M9",  546.040,   41.000], ["M9",  546.040,   79.000], ["M9",  546.040,   85.000], ["M9",  546.040,   91.000],
+    ["M9",  546.040,  129.000], ["M9",  546.040,  135.000], ["M9",  546.040,  141.000], ["M9",  546.040,  179.000],
+    ["M9",  546.040,  185.000], ["M9",  546.040,  191.000], ["M9",  546.040,  229.000], ["M9",  546.040,  235.000],
+    ["M9",  546.040,  241.000], ["M9",  546.040,  279.000], ["M9",  546.040,  285.000], ["M9",  546.040,  291.000],
+    ["M9",  546.040,  329.000], ["M9",  546.040,  335.000], ["M9",  546.040,  341.000], ["M9",  596.040,   29.000],
+    ["M9",  596.040,   35.000], ["M9",  596.040,   41.000], ["M9",  596.040,   79.000], ["M9",  596.040,   85.000],
+    ["M9",  596.040,   91.000], ["M9",  596.040,  129.000], ["M9",  596.040,  135.000], ["M9",  596.040,  141.000],
+    ["M9",  596.040,  179.000], ["M9",  596.040,  185.000], ["M9",  596.040,  191.000], ["M9",  596.040,  229.000],
+    ["M9",  596.040,  235.000], ["M9",  596.040,  241.000], ["M9",  596.040,  279.000], ["M9",  596.040,  285.000],
+    ["M9",  596.040,  291.000], ["M9",  596.040,  329.000], ["M9",  596.040,  335.000], ["M9",  596.040,  341.000],
+    ["M9",  646.040,   29.000], ["M9",  646.040,   35.000], ["M9",  646.040,   41.000], ["M9",  646.040,   79.000],
+    ["M9",  646.040,   85.000], ["M9",  646.040,   91.000], ["M9",  646.040,  129.000], ["M9",  646.040,  135.000],
+    ["M9",  646.040,  141.000], ["M9",  646.040,  179.000], ["M9",  646.040,  185.000], ["M9",  646.040,  191.000],
+    ["M9",  646.040,  229.000], ["M9",  646.040,  235.000], ["M9",  646.040,  241.000], ["M9",  646.040,  279.000],
+    ["M9",  646.040,  285.000], ["M9",  646.040,  291.000], ["M9",  646.040,  329.000], ["M9",  646.040,  335.000],
+    ["M9",  646.040,  341.000], ["M9",  696.040,   29.000], ["M9",  696.040,   35.000], ["M9",  696.040,   41.000],
+    ["M9",  696.040,   79.000], ["M9",  696.040,   85.000], ["M9",  696.040,   91.000], ["M9",  696.040,  129.000],
+    ["M9",  696.040,  135.000], ["M9",  696.040,  141.000], ["M9",  696.040,  179.000], ["M9",  696.040,  185.000],
+    ["M9",  696.040,  191.000], ["M9",  696.040,  229.000], ["M9",  696.040,  235.000], ["M9",  696.040,  241.000],
+    ["M9",  696.040,  279.000], ["M9",  696.040,  285.000], ["M9",  696.040,  291.000], ["M9",  696.040,  329.000],
+    ["M9",  696.040,  335.000], ["M9",  696.040,  341.000], ["M9",  746.040,   29.000], ["M9",  746.040,   35.000],
+    ["M9",  746.040,   41.000], ["M9",  746.040,   79.000], ["M9",  746.040,   85.000], ["M9",  746.040,   91.000],
+    ["M9",  746.040,  129.000], ["M9",  746.040,  135.000], ["M9",  746.040,  141.000], ["M9",  746.040,  179.000],
+    ["M9",  746.040,  185.000], ["M9",  746.040,  191.000], ["M9",  746.040,  229.000], ["M9",  746.040,  235.000],
+    ["M9",  746.040,  241.000], ["M9",  746.040,  279.000], ["M9",  746.040,  285.000], ["M9",  746.040,  291.000],
+    ["M9",  746.040,  329.000], ["M9",  746.040,  335.000], ["M9",  746.040,  341.000], ["M9",  796.040,   29.000],
+    ["M9",  796.040,   35.000], ["M9",  796.040,   41.000], ["M9",  796.040,   79.000], ["M9",  796.040,   85.000],
+    ["M9",  796.040,   91.000], ["M9",  796.040,  129.000], ["M9",  796.040,  135.000], ["M9",  796.040,  141.000],
+    ["M9",  796.040,  179.000], ["M9",  796.040,  185.000], ["M9",  796.040,  191.000], ["M9",  796.040,  229.000],
+    ["M9",  796.040,  235.000], ["M9",  796.040,  241.000], ["M9",  796.040,  279.000], ["M9",  796.040,  285.000],
+    ["M9",  796.040,  291.000], ["M9",  796.040,  329.000], ["M9",  796.040,  335.000], ["M9",  796.040,  341.000]
 ]

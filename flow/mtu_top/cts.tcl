@@ -26,7 +26,7 @@ set clock_cell BUFx16f_ASAP7_75t_SL
 # insert_buffer appends a number to the names it is given, so the new
 # buffer's output net is looked up by the buffer's name.
 proc clock_buffer {cell net location name {loads {}}} {
-    set arguments [list -buffer_cell $cell -net $net -location $location -buffer_name $name -net_name $name]
+    set arguments [list -buffer_cell $cell -net $net -location $location -buffer_name $name -net_name ${name}_net]
     if {[llength $loads]} {
         lappend arguments -load_pins $loads
     }

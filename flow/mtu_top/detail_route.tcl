@@ -12,12 +12,8 @@ if {![grt::have_routes]} {
     error "detail_route: 9_grt.odb holds no global routes"
 }
 
-# Iterations are capped at 5, since the global route carries the spine's
-# overflow and the markers there cannot clear. The count left is in the
-# report.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-    -droute_end_iter 5 \
     -output_drc $out/reports/10_drc.rpt \
     -drc_report_iter_step 5 \
     -save_guide_updates \

@@ -75,10 +75,14 @@ ordered_pins [concat [port_bits ring_clk] [port_bits ring_rst_n] [port_bits ring
 
 # test ports and the clk reset along the south edge, east of the ring
 ordered_pins [concat [port_bits scan_en] [port_bits scan_mode] [port_bits scan_in*]] [span bottom 124 300]
-ordered_pins [concat [port_bits rst_n] [port_bits scan_out*]] [span bottom [expr {$die_width / 2 + 20}] [expr {$die_width / 2 + 200}]]
+set column_x [dict get $plan column_x]
+set channel_x [expr {([lindex $column_x 1] + [dict get $plan bank_width] + [lindex $column_x 2]) / 2.0}]
+ordered_pins [concat [port_bits rst_n] [port_bits scan_out*]] [span bottom [expr {$channel_x + 20}] [expr {$channel_x + 200}]]
 
-# clk enters at the middle of the south edge, under the middle channel
-set clk_x [expr {round(($die_width / 2.0 - 0.016) / 0.064) * 0.064 + 0.016}]
+# clk enters under the middle channel, which is east of the edge's middle
+# because the west column is wider than the east one. The trunk then runs
+# straight up the channel to the spine.
+set clk_x [expr {round(($channel_x - 0.016) / 0.064) * 0.064 + 0.016}]
 place_pin -pin_name clk -layer M7 -location [list $clk_x 0.3] -pin_size {0.064 0.6}
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks

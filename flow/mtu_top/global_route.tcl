@@ -44,9 +44,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# With the spine overflowing, the router takes the double-spacing rule off
-# two clock nets a round and starts its iterations again, 15 minutes each.
-# The rule is taken off every clock net here instead.
+# Where a region overflows, the router takes the double-spacing rule off
+# two clock nets a round and starts its iterations again, 15 minutes each
+# at this size. The rule is taken off every clock net here instead.
 set cleared 0
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -60,10 +60,8 @@ puts "non-default rules cleared: $cleared nets"
 # Global route
 # -----------------------------------------------------------------------------
 
-# About 3,400 nets cross the spine between the partition columns, against
-# some 1,600 horizontal tracks on M2, M4 and M6 in its 40 um, so the spine
-# overflows whatever the iterations. The route is kept with its overflow,
-# and the repair iterations are capped at 5 (3.5 minutes each).
+# The repair iterations are capped at 5 (3.5 minutes each), and a small
+# overflow is left to the detailed router.
 global_route \
     -congestion_iterations 5 \
     -allow_congestion \

@@ -57,8 +57,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # -----------------------------------------------------------------------------
 
 # A partition brings its own M1 to M6 grid with M6 straps as supply pins.
-# The top only drops V6 cuts from its M7 straps onto those pins.
-define_pdn_grid -name partition -macro -cells mtu_bank -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+# The top only drops V6 cuts from its M7 straps onto those pins. The halo
+# is 0.81 um, inside the 1.08 um that the rows keep from a partition: at
+# 1.08 the outer VDD rail of each spine row next to a partition got no via
+# to the M5 straps (118 via shapes against 907), and its cells dropped 8.7%.
+define_pdn_grid -name partition -macro -cells mtu_bank -voltage_domains CORE -halo {0.81 0.81 0.81 0.81}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen

@@ -7,7 +7,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))sources.mk
 
 TOP_FLOW    := $(TOP_ROOT)/flow/mtu_top
 TOP_CONFIG  := $(TOP_FLOW)/config.mk
-TOP_THREADS := 6
+TOP_THREADS := 8
 FLOW_HOME   ?= /opt/orfs/flow
 
 # Same list as the platform, plus DFFHQx4, which has no scan twin. It must be

@@ -87,7 +87,7 @@ proc top_plan {} {
     set row     0.27
     set grid    0.432
     set strip   4.32
-    set spine   39.96
+    set spine   119.88
     set channel 10.0
     set east    24.0
 

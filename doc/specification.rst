@@ -1095,6 +1095,17 @@ the following table.
      - 45 ps
      -
 
+The partition tree is built by hand: a root buffer at the centre of the
+spine, a buffer halfway to each of two branch buffers, a column buffer on
+the spine's centre line for each pair of facing partitions, and a leaf
+buffer at each partition clock pin. The top's own registers are clocked by
+three trees, one for each of the west column, the spine and the east
+column, each from a root at the centroid of its registers and fed straight
+from the trunk. The ring registers at the south-west corner have a branch
+of their own along the south edge. Delay stages above the roots that arrive
+early match every group to the latest one, except the registers behind the
+ring's clock gates, whose gate delay cannot be removed.
+
 The route to a partition pin runs 204 um from the south edge to the spine
 centre and up to 226 um along the spine. The top's own flip-flops are balanced
 against the partition sinks and not against the partition clock pins, so that

@@ -24,3 +24,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 029,2026-12-25,working copy after bec8052,mtu_top,signoff,-0.997,,-0.034,,,,SIGNOFF FAIL: no final database; lock design goals pass; func FF hold -33.7 ps and shift SS setup +292.6 ps timed on the clock-tree database
 112,2026-12-25,91550be,mtu_bank,signoff record,0.0306,0.000,0.0065,0,0,19545.7,database of run 111 recorded in runs/signoff.csv; gatesim failures traced to the testbench's reset start
 113,2026-12-25,5b6985c,mtu_bank,gatesim,,,,,,,22 of 24 gate-level items pass on the synthesized and final netlists of run 111; only two_stores fails
+031,2026-12-25,working copy after ee1fd92 (scratch trials),mtu_top,cts trial,,,,,,,register trees by region and a halfway buffer on each partition branch; insertion 505.0-583.8 ps SS and skew 78.8 ps SS 61.2 FF against 202.0 in run 030; stopped before repair

@@ -62,7 +62,7 @@ foreach y [list 2.0 [expr {$spine_low / 2.0}] [expr {$spine_low - 4.0}]] {
 # Banks b and b+4 share a column and face each other across the spine. A
 # column buffer on the spine's centre line feeds one leaf buffer at each
 # partition's clock pin, the columns hang in pairs from two branch buffers,
-# and those from the root. Every partition pin sees the same four stages
+# and those from the root. Every partition pin sees the same five stages
 # and nearly the same wire.
 set dbu [$block getDbUnitsPerMicron]
 proc pin_location {name} {
@@ -85,9 +85,14 @@ set bank_root_x [expr {([column_pin_x 1] + [column_pin_x 2]) / 2.0}]
 set bank_net [clock_buffer $clock_cell $trunk_net [list $bank_root_x $spine_mid] clk_bank_root \
                   [column_clock_pins {0 1 2 3}]]
 
+# The 150 um from the root to each branch gets a buffer at its middle. Left
+# to wire repair, one side got it at the root and the other halfway, and
+# the east partitions' pins were clocked 25 ps after the west ones.
 foreach {side columns} {west {0 1} east {2 3}} {
     set branch_x [expr {([column_pin_x [lindex $columns 0]] + [column_pin_x [lindex $columns 1]]) / 2.0}]
-    set branch_net [clock_buffer $clock_cell $bank_net [list $branch_x $spine_mid] clk_bank_$side \
+    set half_net [clock_buffer $clock_cell $bank_net [list [expr {($bank_root_x + $branch_x) / 2.0}] $spine_mid] \
+                      clk_bank_half_$side [column_clock_pins $columns]]
+    set branch_net [clock_buffer $clock_cell $half_net [list $branch_x $spine_mid] clk_bank_$side \
                         [column_clock_pins $columns]]
     foreach column $columns {
         set column_net [clock_buffer $clock_cell $branch_net [list [column_pin_x $column] $spine_mid] \
@@ -123,8 +128,6 @@ foreach pin [get_pins -of_objects [get_nets $trunk_net] -filter "direction == in
         lappend corner_pins $pin
     }
 }
-set register_net [clock_buffer $clock_cell $trunk_net [list $channel_x $spine_mid] clk_register_root $register_pins]
-
 proc mean_location {pins} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set sum_x 0.0
@@ -136,6 +139,30 @@ proc mean_location {pins} {
     }
     return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
 }
+# The top's registers get one tree per region, each from a root at its
+# centroid. One tree over the whole outline left the spine's registers
+# 120 ps after the west column's and the AXI manager's 80 ps before them.
+set west_edge [lindex $column_x 0]
+set east_edge [expr {[lindex $column_x 3] + $bank_width}]
+set region_pins [dict create west {} spine {} east {}]
+foreach pin $register_pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set x [expr {$x / double($dbu)}]
+    dict lappend region_pins [expr {$x < $west_edge ? "west" : ($x > $east_edge ? "east" : "spine")}] $pin
+}
+set register_net [clock_buffer $clock_cell $trunk_net [list $channel_x $spine_mid] clk_register_root \
+                      [dict get $region_pins spine]]
+set region_root [dict create spine [list $channel_x $spine_mid]]
+set region_net [dict create spine $register_net]
+foreach region {west east} {
+    set pins [dict get $region_pins $region]
+    lassign [mean_location $pins] root_x root_y
+    dict set region_net $region [clock_buffer $clock_cell $trunk_net [list $root_x $root_y] clk_${region}_root $pins]
+    dict set region_root $region [list $root_x $root_y]
+    puts [format "%s registers: %d, root at (%.1f, %.1f) um" $region [llength $pins] $root_x $root_y]
+}
+puts "spine registers: [llength [dict get $region_pins spine]]"
+
 lassign [mean_location $corner_pins] corner_x corner_y
 set gate_location [mean_location $gate_pins]
 
@@ -147,7 +174,7 @@ foreach pin [concat $corner_pins $gate_pins] {
 }
 set feed_net $trunk_base_net
 set feed_stage 0
-for {set x [expr {$channel_x - 60.0}]} {$x > $corner_x + 30.0} {set x [expr {$x - 60.0}]} {
+for {set x [expr {$channel_x - 75.0}]} {$x > $corner_x + 40.0} {set x [expr {$x - 75.0}]} {
     set feed_net [clock_buffer $clock_cell $feed_net [list $x 2.0] clk_corner_feed$feed_stage \
                       [concat $corner_pins $gate_pins]]
     incr feed_stage
@@ -157,7 +184,7 @@ set gate_net $feed_net
 puts [format "corner branch: %d registers and %d clock gates at (%.1f, %.1f) um, %d feed buffers" \
           [llength $corner_pins] [llength $gate_pins] $corner_x $corner_y $feed_stage]
 
-set clock_nets [list $register_net $corner_net ring_clk]
+set clock_nets [list {*}[dict values $region_net] $corner_net ring_clk]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -238,6 +265,8 @@ foreach leaf [dict keys $late_leaves] {
             set nearest $net
         }
     }
+    # A leaf moved farther than this arrived about 100 ps late instead.
+    if {$best > 60.0 * $dbu} continue
     set input [$leaf findITerm A]
     set old_net [$input getNet]
     set new_net [[[net_driver $nearest] findITerm A] getNet]
@@ -262,15 +291,17 @@ estimate_parasitics -placement
 # Balance
 # -----------------------------------------------------------------------------
 
-# Mean arrival at SS in ps of the spine tree's registers, the corner
-# branch's registers, those behind the clock gates, and the partitions'
-# sinks (pin plus internal latency).
+# Mean arrival at SS in ps of the registers of each region's tree (the
+# spine's as "registers"), the corner branch's registers, those behind the
+# clock gates, and the partitions' sinks (pin plus internal latency).
 proc group_arrivals {} {
     set sums {}
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
         set name [get_full_name $pin]
         if {![string match u_ring/* $name]} {
-            set group registers
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+            set x [expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+            set group [expr {$x < $::west_edge ? "west" : ($x > $::east_edge ? "east" : "registers")}]
         } elseif {[behind_gate [[sta::sta_to_db_pin $pin] getNet]]} {
             set group gated
         } else {
@@ -286,29 +317,29 @@ proc group_arrivals {} {
 }
 
 # The tree builder sees a partition's internal latency only as a wire
-# length and the gated registers' subtrees not at all, so every group is
-# balanced here against the spine tree's registers: delay stages go above
-# a group that arrives early, or above the spine tree when the partitions
-# arrive late. A BUFx4 stage adds about 25 ps at SS.
-set stage_delay 25.0
+# length and the gated registers' subtrees not at all, so the groups are
+# balanced here: delay stages go above each group that arrives early
+# against the latest group but the gated one, whose gate delay no stage
+# can remove. The reference is fixed in the first round, so an overshoot
+# does not raise it. A BUFx4 stage above a tree root adds about 37 ps at SS.
+set stage_delay 37.0
 set delay_stages 0
 for {set round 0} {$round < 6} {incr round} {
     set means [group_arrivals]
     puts "balance, round $round: [dict map {group mean} $means {format %.1f $mean}]"
-    set reference [dict get $means registers]
+    if {$round == 0} {
+        set reference [tcl::mathfunc::max {*}[dict values [dict remove $means gated]]]
+    }
     set changed 0
     dict for {group mean} $means {
         set offset [expr {$reference - $mean}]
-        if {abs($offset) < 12.0 || $group eq "registers"} continue
-        if {$offset < 0} {
-            if {$group ne "banks" || $offset < -150.0} continue
-            set net $register_net
-            set location [list $channel_x $spine_mid]
-        } else {
-            set net [dict get [list banks $bank_net corner $corner_net gated $gate_net] $group]
-            set location [dict get [list banks [list $bank_root_x $spine_mid] corner [list $corner_x $corner_y] \
-                                         gated $gate_location] $group]
-        }
+        if {$offset < 12.0} continue
+        set net [dict get [list banks $bank_net corner $corner_net gated $gate_net \
+                               registers [dict get $region_net spine] west [dict get $region_net west] \
+                               east [dict get $region_net east]] $group]
+        set location [dict get [list banks [list $bank_root_x $spine_mid] corner [list $corner_x $corner_y] \
+                                    gated $gate_location registers [dict get $region_root spine] \
+                                    west [dict get $region_root west] east [dict get $region_root east]] $group]
         set count [expr {max(1, min(8, round(abs($offset) / $stage_delay)))}]
         for {set stage 0} {$stage < $count} {incr stage} {
             set loads {}

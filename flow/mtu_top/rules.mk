@@ -44,6 +44,7 @@ top-2_floorplan-run top-3_macros-run top-4_pdn-run top-5_scan-run top-6_gpl-run 
 top-7_report-run: TOP_LIB_VIEWS = $(TOP_PLACE_VIEWS)
 
 TOP_OPENROAD = cd $(TOP_OUT) && env TOP_ROOT=$(TOP_ROOT) TOP_OUT=$(TOP_OUT) TOP_THREADS=$(TOP_THREADS) \
+               TOP_DRT_ITERATIONS=$(TOP_DRT_ITERATIONS) \
                TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB_SS=$(TOP_LIB_VIEWS)/mtu_bank_ss.lib \
                TOP_BANK_LIB_TT=$(TOP_LIB_VIEWS)/mtu_bank_tt.lib TOP_BANK_LIB_FF=$(TOP_LIB_VIEWS)/mtu_bank_ff.lib \
                openroad -no_init -no_splash -exit -threads $(TOP_THREADS)

@@ -734,7 +734,8 @@ with a budget of 600 ps outside the partition for inputs and for outputs.
    * - ``fill_data``
      - in
      - 128
-     - Broadcast to all banks, valid with this bank's ``fill_valid``
+     - From the spine register of the bank's column, valid with this
+       bank's ``fill_valid``
    * - ``fill_error``
      - in
      - 1
@@ -840,12 +841,15 @@ top sends a request only when it holds a credit for that bank.
 The bank raises ``fill_req_valid`` with ``fill_req_line`` and holds both
 until it sees a one-cycle ``fill_req_ready`` pulse. The manager gives that
 pulse when it takes the request and ignores the bank's ``fill_req_valid``
-until the second edge after it has returned ``fill_valid`` to it. A bank has
-one fill outstanding. ``fill_valid`` is a one-cycle pulse for one bank, with
-``fill_error`` for that bank. ``fill_data`` is registered from ``axi_rdata``
-in every cycle and broadcast, so it is valid only in the cycle of the bank's
-``fill_valid``. A bank raises no fill request while one of its evictions is
-unacknowledged.
+until the second edge after it has launched ``fill_valid`` for it. A bank has
+one fill outstanding. The manager registers ``fill_valid``, ``fill_error``
+and the read data from the R channel, and the spine registers all three
+again beside each column of two partitions, so a bank sees them one edge
+after the manager. ``fill_valid`` is a one-cycle pulse for one bank, with
+``fill_error`` for that bank. The ``fill_data`` register of a column loads
+only on a fill to one of its two banks, and a bank reads it only in the
+cycle of its own ``fill_valid``. A bank raises no fill request while one of
+its evictions is unacknowledged.
 
 7.5 Eviction
 ------------

@@ -373,13 +373,14 @@ table.
      - Place
    * - E0
      - Trace register with a one-bundle skid. The request plan (memory
-       operations, same-block merge, request index of each slot) is formed
-       from the port and registered with the bundle.
+       operations, same-block merge, request index of each slot, leading
+       slot of each lane) is formed from the port and registered with the
+       bundle.
      - west column
    * - E1
      - Issue register with the lanes of this issue cycle, bundle slot
-       allocation, store-queue reservation, region compare and base
-       subtraction for both lanes
+       allocation with the result flag of each slot's rule, store-queue
+       reservation, region compare and base subtraction for both lanes
      - west column
    * - E2
      - Shift and offset, line address and bank, store-queue line and nibbles
@@ -405,8 +406,8 @@ table.
        register tags and chosen store-queue tags read
      - spine, west column
    * - E8
-     - Late tags per nibble, four chained rule evaluations, commit,
-       violation queue write
+     - Bank tags from the head register and late tags per nibble, four
+       chained rule evaluations, commit, violation queue write
      - west column
 
 No stage from E3 to E7 stalls. Flow control uses registered credits for the
@@ -442,9 +443,13 @@ of the same bundle, or to the bundle that commits at that edge, E8 takes the
 result of that slot instead (rule 6).
 
 The E8 cone is the critical path of the top and must close in LVT. It holds
-only the late tags from the bundle committed at the previous edge and from
-lower slots, the four chained rule steps and the queue write. All compares
-against the store queue and the register file reads are complete before E8.
+only the bank tags of the head register, the late tags from the bundle
+committed at the previous edge and from lower slots, the four chained rule
+steps and the queue write. All compares against the store queue and the
+register file reads are complete before E8. The bank tags are masked to the
+nibbles that no older store supplies and registered with the head bundle at
+E7 rather than with the other operands, because a response from a partition
+at the far end of the spine reaches the west column late in that cycle.
 
 3.2 Hit latency
 ---------------
@@ -647,9 +652,12 @@ the most recent access to a set is therefore never the victim, provided that
 access completed at least four cycles before the missing request reached the
 array. A dirty victim is
 sent for write-back first, and the fill is requested only after
-``evict_done``. A clean victim is replaced at once. The fill data is
-registered on arrival and written into the victim way in one cycle. A lookup
-then runs again and hits. A drain that missed has its nibbles merged into the
+``evict_done``. A clean victim is replaced at once. The AXI manager
+registers each read beat, and a register in the spine beside each column of
+two partitions passes it to the bank one edge later, together with the
+bank's ``fill_valid`` and ``fill_error``. The bank registers the fill data on
+arrival and writes it into the victim way in one cycle. A lookup then runs
+again and hits. A drain that missed has its nibbles merged into the
 fill data, the line is written dirty, and the drain is answered at the fill
 write without running again.
 
@@ -882,8 +890,8 @@ are active low. Each is asserted asynchronously at its ``mtu_reset_sync`` and
 released after two edges of its clock. All other flip-flops use synchronous
 reset or none, because the scan flip-flops of the kit have no asynchronous
 reset. The partitions receive the synchronized ``rst_n`` from the top. A
-second synchronizer of ``rst_n`` (``u_axi_reset_sync``) stands beside the AXI
-manager and gates the AXI valid and ready outputs combinationally, so they
+second synchronizer of ``rst_n`` (``u_axi/u_reset_sync``) inside the AXI
+manager gates the AXI valid and ready outputs combinationally, so they
 drop as soon as ``rst_n`` falls. It has its own short net, because the main
 synchronized reset drives every register of the clk domain through a large
 buffer tree that would otherwise lie on the output paths. ``scan_mode``

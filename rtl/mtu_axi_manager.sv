@@ -6,7 +6,8 @@
 module mtu_axi_manager (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          rst_sync_n,
+  input  logic          rst_port_n,
+  input  logic          scan_mode,
 
   // Bank fills
   input  logic [7:0]    fill_req_valid,
@@ -66,6 +67,22 @@ module mtu_axi_manager (
   input  logic [1:0]    axi_rresp,
   input  logic          axi_rlast
 );
+
+  // ---------------------------------------------------------------------------
+  // Port reset
+  // ---------------------------------------------------------------------------
+  // A synchronizer of its own gates the AXI valid and ready outputs. The main
+  // one drives the synchronous reset of every register through a large tree,
+  // which is too slow for the ports, and this one sits in the east column
+  // with the manager.
+  logic rst_sync_n;
+
+  mtu_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_port_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_sync_n)
+  );
 
   // ---------------------------------------------------------------------------
   // Helpers

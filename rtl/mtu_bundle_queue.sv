@@ -15,6 +15,7 @@ module mtu_bundle_queue
   // verilator lint_off UNUSEDSIGNAL
   input  plan_t                     alloc_plan,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic [3:0]                alloc_writes,
   input  logic [4:0]                alloc_sq_start,
   output logic [3:0]                tail,
   output logic [3:0]                free,
@@ -38,8 +39,10 @@ module mtu_bundle_queue
   input  logic                      commit_next,
   output logic [1:0]                next_valid,
   output bundle_t [1:0]             next_bundle,
-  output logic [1:0]                next_done,
+  output logic                      next_done,
   output bundle_t                   head_bundle,
+  output logic [3:0][3:0]           head_bank_mem,
+  output logic [3:0][3:0]           head_bank_primary,
 
   output logic                      empty
 );
@@ -153,6 +156,7 @@ module mtu_bundle_queue
         slot_q[tail].op[i].valid      <= alloc_slot[i].valid;
         slot_q[tail].op[i].kind       <= alloc_slot[i].kind;
         slot_q[tail].op[i].rule_class <= alloc_slot[i].rule_class;
+        slot_q[tail].op[i].writes     <= alloc_writes[i];
         slot_q[tail].op[i].rd         <= alloc_slot[i].rd;
         slot_q[tail].op[i].rs1        <= alloc_slot[i].rs1;
         slot_q[tail].op[i].rs2        <= alloc_slot[i].rs2;
@@ -201,12 +205,10 @@ module mtu_bundle_queue
   // ---------------------------------------------------------------------------
   // The candidate slots are picked from registers first, and the bank
   // responses are then matched against the picked fields only, which keeps
-  // the response ports short of the slot multiplexer.
-  bundle_t [1:0]              candidate;
-  logic [1:0][3:0]            candidate_hit;
-  logic [1:0][3:0][7:0]       candidate_tag;
-  logic [1:0][3:0]            candidate_error;
-  logic [1:0][3:0][BANKS-1:0] candidate_bank;
+  // the response ports short of the slot multiplexer. The policy reads the
+  // candidates without this edge's responses and takes the bank tags from
+  // the head register at E8.
+  bundle_t [1:0] candidate;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -222,47 +224,82 @@ module mtu_bundle_queue
         end
       end
 
-      for (int i = 0; i < 4; i++) begin
-        for (int b = 0; b < BANKS; b++) begin
-          candidate_bank[c][i][b] = candidate[c].op[i].bank == 3'(b);
-        end
-
-        candidate_hit[c][i]   = 1'b0;
-        candidate_tag[c][i]   = 8'd0;
-        candidate_error[c][i] = 1'b0;
-        for (int b = 0; b < BANKS; b++) begin
-          if (candidate_bank[c][i][b]) begin
-            candidate_hit[c][i]   = rsp_valid[b] & ~rsp_store_done[b]
-                                  & (rsp_id[b] == {head_choice[c], candidate[c].op[i].request});
-            candidate_tag[c][i]   = rsp_tag[b][8*i +: 8];
-            candidate_error[c][i] = rsp_error[b];
-          end
-        end
-        candidate_hit[c][i] = candidate_hit[c][i] & candidate[c].op[i].memory
-                            & candidate[c].op[i].hit & ~candidate[c].op[i].done;
-      end
-
       // Only a slot filled before this edge can be the next head. Candidate
       // 1 is used only with a commit, so at least one bundle is present.
       next_valid[c]  = count > 4'(c);
       next_bundle[c] = candidate[c];
-      for (int i = 0; i < 4; i++) begin
-        if (candidate_hit[c][i]) begin
-          next_bundle[c].op[i].tag   = candidate_tag[c][i];
-          next_bundle[c].op[i].error = candidate_error[c][i];
-          next_bundle[c].op[i].done  = 1'b1;
+    end
+  end
+
+  // The local commit copy picks the head before the responses are matched,
+  // so that each response meets one set of compares.
+  bundle_t              head_pick;
+  logic                 head_pick_valid;
+  logic [3:0]           head_pick_slot;
+  logic [3:0]           head_hit;
+  logic [3:0][7:0]      head_tag;
+  logic [3:0]           head_error;
+  logic [3:0][7:0]      head_tag_next;
+  logic [3:0][3:0]      bank_mem_next;
+
+  always_comb begin
+    head_pick       = commit ? candidate[1] : candidate[0];
+    head_pick_valid = commit ? next_valid[1] : next_valid[0];
+    head_pick_slot  = commit ? head_choice[1] : head_choice[0];
+
+    for (int i = 0; i < 4; i++) begin
+      head_hit[i]   = 1'b0;
+      head_tag[i]   = 8'd0;
+      head_error[i] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (head_pick.op[i].bank == 3'(b)) begin
+          head_hit[i]   = rsp_valid[b] & ~rsp_store_done[b]
+                        & (rsp_id[b] == {head_pick_slot, head_pick.op[i].request});
+          head_tag[i]   = rsp_tag[b][8*i +: 8];
+          head_error[i] = rsp_error[b];
         end
       end
+      head_hit[i] = head_hit[i] & head_pick.op[i].memory & head_pick.op[i].hit & ~head_pick.op[i].done;
+    end
 
-      next_done[c] = next_valid[c];
-      for (int i = 0; i < 4; i++) begin
-        next_done[c] = next_done[c] & next_bundle[c].op[i].done;
+    next_done = head_pick_valid;
+    for (int i = 0; i < 4; i++) begin
+      next_done = next_done & (head_pick.op[i].done | head_hit[i]);
+    end
+
+    // Bank nibbles of the memory operand, the tags that no older store
+    // supplies, already masked for the E8 evaluation. A load's primary
+    // operand is its memory tag.
+    for (int i = 0; i < 4; i++) begin
+      head_tag_next[i] = head_hit[i] ? head_tag[i] : head_pick.op[i].tag;
+      bank_mem_next[i] = 4'd0;
+      if (head_pick_valid & head_pick.op[i].memory & head_pick.op[i].hit) begin
+        if (!head_pick.op[i].fwd_valid[0]) begin
+          bank_mem_next[i] = bank_mem_next[i] | head_tag_next[i][3:0];
+        end
+        if (head_pick.op[i].pair & !head_pick.op[i].fwd_valid[1]) begin
+          bank_mem_next[i] = bank_mem_next[i] | head_tag_next[i][7:4];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    head_bundle <= commit ? next_bundle[1] : next_bundle[0];
+    for (int i = 0; i < 4; i++) begin
+      head_bank_mem[i]     <= bank_mem_next[i];
+      head_bank_primary[i] <= (head_pick.op[i].valid & (head_pick.op[i].kind == KIND_LOAD)) ? bank_mem_next[i] : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_bundle <= head_pick;
+    for (int i = 0; i < 4; i++) begin
+      if (head_hit[i]) begin
+        head_bundle.op[i].tag   <= head_tag[i];
+        head_bundle.op[i].error <= head_error[i];
+        head_bundle.op[i].done  <= 1'b1;
+      end
+    end
   end
 
 endmodule

@@ -30,6 +30,7 @@ module mtu_intake
   output logic                 alloc,
   output trace_slot_t [3:0]    alloc_slot,
   output plan_t                alloc_plan,
+  output logic [3:0]           alloc_writes,
 
   output logic [1:0]           lane_present,
   output logic [1:0][40:0]     lane_block,
@@ -48,6 +49,7 @@ module mtu_intake
   logic [3:0]        leader;
   logic [3:0][2:0]   leaders_below;
   logic [3:0][2:0]   stores_below;
+  logic [1:0][3:0]   in_leader;
 
   assign in_slot = trace_data;
 
@@ -97,6 +99,13 @@ module mtu_intake
         in_plan.leader[leaders_below[i][1:0]] = 2'(i);
       end
     end
+
+    // One-hot leaders of the first issue cycle
+    for (int l = 0; l < 2; l++) begin
+      for (int i = 0; i < 4; i++) begin
+        in_leader[l][i] = leader[i] & (leaders_below[i] == 3'(l));
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -131,6 +140,8 @@ module mtu_intake
   logic              skid_valid;
   trace_slot_t [3:0] skid_slot;
   plan_t             skid_plan;
+  logic [1:0][3:0]   skid_leader;
+  logic [1:0][3:0]   lane_leader;
 
   logic              accept;
   logic              first_issue;
@@ -212,8 +223,20 @@ module mtu_intake
     end
 
     if (~e0_take & accept) begin
-      skid_slot <= in_slot;
-      skid_plan <= in_plan;
+      skid_slot   <= in_slot;
+      skid_plan   <= in_plan;
+      skid_leader <= in_leader;
+    end
+
+    // The leading slot of each lane is kept one-hot for the cycle ahead, so
+    // that the region compare at E1 starts from a register and not from the
+    // issue phase.
+    if (e0_take) begin
+      lane_leader <= skid_valid ? skid_leader : in_leader;
+    end else if (issue_ok & ~e0_leave) begin
+      for (int l = 0; l < 2; l++) begin
+        lane_leader[l] <= 4'(1 << e0_plan.leader[2 + l]);
+      end
     end
 
     if (alloc) begin
@@ -296,7 +319,10 @@ module mtu_intake
     for (int l = 0; l < 2; l++) begin
       phase_request[l]  = e0_second ? 2'(2 + l) : 2'(l);
       lane_present[l]   = {1'b0, phase_request[l]} < e0_plan.requests;
-      lane_block[l]     = e0_slot[e0_plan.leader[phase_request[l]]].addr[47:7];
+      lane_block[l]     = '0;
+      for (int i = 0; i < 4; i++) begin
+        lane_block[l] = lane_block[l] | ({41{lane_leader[l][i]}} & e0_slot[i].addr[47:7]);
+      end
       issue_next.lane_valid[l]   = issue_ok & lane_present[l];
       issue_next.lane_request[l] = phase_request[l];
       for (int i = 0; i < 4; i++) begin
@@ -309,7 +335,7 @@ module mtu_intake
       issue_next.size_double[i]  = e0_slot[i].size == 2'd3;
       issue_next.memory[i]       = e0_plan.memory[i];
       issue_next.store[i]        = e0_plan.store[i];
-      issue_next.store_writes[i] = e0_plan.store[i] & |cfg_rules[32*e0_slot[i].rule_class + RULE_OP +: 2];
+      issue_next.store_writes[i] = e0_plan.store[i] & alloc_writes[i];
       issue_next.store_rank[i]   = e0_plan.store_rank[i];
     end
   end
@@ -345,5 +371,13 @@ module mtu_intake
 
   assign alloc_slot = e0_slot;
   assign alloc_plan = e0_plan;
+
+  // Whether the rule of each slot writes a result, kept in the bundle slot
+  // so that the policy does not wait on the rule table for it
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      alloc_writes[i] = |cfg_rules[32*e0_slot[i].rule_class + RULE_OP +: 2];
+    end
+  end
 
 endmodule

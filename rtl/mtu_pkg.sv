@@ -132,6 +132,7 @@ package mtu_pkg;
     logic            valid;
     logic [2:0]      kind;
     logic [3:0]      rule_class;
+    logic            writes;
     logic [5:0]      rd;
     logic [5:0]      rs1;
     logic [5:0]      rs2;

@@ -14,8 +14,10 @@ module mtu_policy
   // Head of the bundle queue
   input  logic [1:0]                next_valid,
   input  bundle_t [1:0]             next_bundle,
-  input  logic [1:0]                next_done,
+  input  logic                      next_done,
   input  bundle_t                   head_bundle,
+  input  logic [3:0][3:0]           head_bank_mem,
+  input  logic [3:0][3:0]           head_bank_primary,
   output logic                      commit_next,
 
   // Store queue
@@ -45,7 +47,7 @@ module mtu_policy
   // ---------------------------------------------------------------------------
   // Tag sources, one per operand
   // ---------------------------------------------------------------------------
-  // value: register, store queue or bank tag read at E7
+  // value: register or store-queue tag read at E7
   // late:  one-hot of the operations that committed at that edge
   // chain: one-hot of older operations of the same bundle
   typedef struct packed {
@@ -112,7 +114,7 @@ module mtu_policy
         is_load[i]   = candidate.op[i].valid & (candidate.op[i].kind == KIND_LOAD);
         is_store[i]  = candidate.op[i].valid & (candidate.op[i].kind == KIND_STORE);
         is_branch[i] = candidate.op[i].valid & (candidate.op[i].kind == KIND_BRANCH);
-        next_writes_reg[i] = (is_alu[i] | is_load[i]) & |rule[i][RULE_OP +: 2];
+        next_writes_reg[i] = (is_alu[i] | is_load[i]) & candidate.op[i].writes;
       end
 
       for (int i = 0; i < 4; i++) begin
@@ -124,7 +126,7 @@ module mtu_policy
         choice[i].mask_mem  = rule[i][RULE_MEM_MASK +: 4];
         choice[i].report    = candidate.op[i].valid & rule[i][RULE_REPORT];
         choice[i].writes_reg = next_writes_reg[i];
-        choice[i].writes_mem = is_store[i] & candidate.op[i].hit & |rule[i][RULE_OP +: 2];
+        choice[i].writes_mem = is_store[i] & candidate.op[i].hit & candidate.op[i].writes;
 
         // Result = (primary & keep_primary) | (secondary & keep_secondary) | constant
         case (rule[i][RULE_OP +: 2])
@@ -179,17 +181,18 @@ module mtu_policy
       end
 
       // Memory operand, per nibble: older store of this bundle, a store of
-      // the bundle committing now, another store-queue entry, or the bank
+      // the bundle committing now, another store-queue entry, or the bank.
+      // A bank nibble is left out here and taken from the head registers at
+      // E8, because the response that brings it can arrive at this edge from
+      // a partition at the far end of the spine.
       for (int i = 0; i < 4; i++) begin
         nibble_used[i][0] = candidate.op[i].memory & candidate.op[i].hit;
         nibble_used[i][1] = candidate.op[i].memory & candidate.op[i].hit & candidate.op[i].pair;
         for (int n = 0; n < 2; n++) begin
           own_offset[i][n]  = candidate.op[i].fwd_ptr[n] - candidate.sq_start;
           late_offset[i][n] = candidate.op[i].fwd_ptr[n] - head_bundle.sq_start;
-          if (nibble_used[i][n]) begin
-            if (!candidate.op[i].fwd_valid[n]) begin
-              choice[i].mem.value = choice[i].mem.value | candidate.op[i].tag[4*n +: 4];
-            end else if (!own_offset[i][n][4]) begin
+          if (nibble_used[i][n] & candidate.op[i].fwd_valid[n]) begin
+            if (!own_offset[i][n][4]) begin
               choice[i].mem.chain[entry_slot[candidate.op[i].fwd_ptr[n][3:0]]] = 1'b1;
             end else if (COMMITS & !late_offset[i][n][4]) begin
               choice[i].mem.late[entry_slot[candidate.op[i].fwd_ptr[n][3:0]]] = 1'b1;
@@ -253,8 +256,8 @@ module mtu_policy
     for (int i = 0; i < 4; i++) begin
       early_rs1[i]       = early_tag(prep[i].rs1.value, prep[i].rs1.late, last_result);
       early_rs2[i]       = early_tag(prep[i].rs2.value, prep[i].rs2.late, last_result);
-      early_mem[i]       = early_tag(prep[i].mem.value, prep[i].mem.late, last_result);
-      early_primary[i]   = early_tag(prep[i].primary.value, prep[i].primary.late, last_result);
+      early_mem[i]       = early_tag(prep[i].mem.value | head_bank_mem[i], prep[i].mem.late, last_result);
+      early_primary[i]   = early_tag(prep[i].primary.value | head_bank_primary[i], prep[i].primary.late, last_result);
       early_secondary[i] = early_tag(prep[i].secondary.value, prep[i].secondary.late, last_result);
     end
   end
@@ -356,7 +359,7 @@ module mtu_policy
   // state after the edge, and every unit that acts on the commit keeps its
   // own copy of it.
   assign bus_pending_next      = evict_valid_next | drain_error_valid_next;
-  assign commit_next           = (commit ? next_done[1] : next_done[0]) & queue_room_four_next & ~bus_pending_next;
+  assign commit_next           = next_done & queue_room_four_next & ~bus_pending_next;
   assign drain_error_take_next = bus_pending_next & queue_room_one_next & ~evict_valid_next;
 
   always_ff @(posedge clk) begin

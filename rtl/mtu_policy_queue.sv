@@ -38,9 +38,31 @@ module mtu_policy_queue (
     written = {3'd0, write_valid[0]} + {3'd0, write_valid[1]} + {3'd0, write_valid[2]} + {3'd0, write_valid[3]};
   end
 
-  // Room for one record and for the four of a bundle after this edge
-  assign room_one_next  = (base + written) <= 4'd7;
-  assign room_four_next = (base + written) <= 4'd4;
+  // Room for one record and for the four of a bundle after this edge. The
+  // record-valid bits are the last of the E8 cone, so they only form a
+  // thermometer of the records written (at least k of them), and each
+  // step is held against a limit taken from the count before.
+  logic [4:1] written_at_least;
+  logic [4:0] over_seven;
+  logic [4:0] over_four;
+
+  always_comb begin
+    written_at_least[1] = |write_valid;
+    written_at_least[2] = (write_valid[0] & (write_valid[1] | write_valid[2] | write_valid[3]))
+                        | (write_valid[1] & (write_valid[2] | write_valid[3]))
+                        | (write_valid[2] & write_valid[3]);
+    written_at_least[3] = (write_valid[0] & write_valid[1] & (write_valid[2] | write_valid[3]))
+                        | (write_valid[2] & write_valid[3] & (write_valid[0] | write_valid[1]));
+    written_at_least[4] = &write_valid;
+
+    for (int k = 0; k <= 4; k++) begin
+      over_seven[k] = (base + 4'(k)) > 4'd7;
+      over_four[k]  = (base + 4'(k)) > 4'd4;
+    end
+  end
+
+  assign room_one_next  = ~over_seven[0] & ~|(over_seven[4:1] & written_at_least);
+  assign room_four_next = ~over_four[0] & ~|(over_four[4:1] & written_at_least);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -158,7 +158,7 @@ module mtu_store_queue
   // stable by then, but its tag is written at the commit edge itself and is
   // taken from the commit.
   logic [SQ_DEPTH-1:0]      drain_onehot;
-  logic [SQ_DEPTH-1:0]      drain_onehot_next;
+  logic                     drain_advance;
   logic [4:0]               drain_ptr_next;
   logic                     drain_ready;
   logic                     drain_writes;
@@ -173,9 +173,8 @@ module mtu_store_queue
   assign drain_valid = drain_ready & drain_writes;
   assign drain_skip  = drain_ready & ~drain_writes;
 
-  assign drain_ptr_next    = drain_ptr + {4'd0, drain_go | drain_skip};
-  assign drain_onehot_next = (drain_go | drain_skip) ? {drain_onehot[SQ_DEPTH-2:0], drain_onehot[SQ_DEPTH-1]}
-                                                     : drain_onehot;
+  assign drain_advance  = drain_go | drain_skip;
+  assign drain_ptr_next = drain_ptr + {4'd0, drain_advance};
 
   always_comb begin
     commit_write = '0;
@@ -188,6 +187,42 @@ module mtu_store_queue
     end
   end
 
+  // The entry that stays at the pointer (0) and the one behind it (1) are
+  // both picked from registers. drain_go comes late from the crossbar, so
+  // it only chooses between the two at the register.
+  logic [1:0][SQ_DEPTH-1:0]  pick_onehot;
+  logic [1:0][4:0]           pick_ptr;
+  logic [1:0]                pick_ready;
+  logic [1:0]                pick_writes;
+  logic [1:0][BANKS-1:0]     pick_bank_select;
+  bank_request_t [1:0]       pick_request;
+
+  always_comb begin
+    pick_onehot[0] = drain_onehot;
+    pick_onehot[1] = {drain_onehot[SQ_DEPTH-2:0], drain_onehot[SQ_DEPTH-1]};
+    pick_ptr[0]    = drain_ptr;
+    pick_ptr[1]    = drain_ptr + 5'd1;
+
+    for (int c = 0; c < 2; c++) begin
+      pick_ready[c]              = (pick_ptr[c] != tail) & |(pick_onehot[c] & (committed | commit_write));
+      pick_writes[c]             = |(pick_onehot[c] & writes);
+      pick_bank_select[c]        = '0;
+      pick_request[c]            = '0;
+      pick_request[c].store      = 1'b1;
+      pick_request[c].use_mask   = 4'b0001;
+      pick_request[c].id         = {2'b00, pick_ptr[c][3:0]};
+      for (int e = 0; e < SQ_DEPTH; e++) begin
+        if (pick_onehot[c][e]) begin
+          pick_bank_select[c][line[e][2:0]] = 1'b1;
+          pick_request[c].line              = line[e][35:3];
+          pick_request[c].nibble            = {15'd0, nibble[e]};
+          pick_request[c].pair              = {3'd0, pair[e]};
+          pick_request[c].tag               = commit_value[e];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_ptr    <= 5'd0;
@@ -195,27 +230,15 @@ module mtu_store_queue
       drain_ready  <= 1'b0;
     end else begin
       drain_ptr    <= drain_ptr_next;
-      drain_onehot <= drain_onehot_next;
-      drain_ready  <= (drain_ptr_next != tail) & |(drain_onehot_next & (committed | commit_write));
+      drain_onehot <= pick_onehot[drain_advance];
+      drain_ready  <= pick_ready[drain_advance];
     end
   end
 
   always_ff @(posedge clk) begin
-    drain_writes           <= |(drain_onehot_next & writes);
-    drain_bank_select      <= '0;
-    drain_request          <= '0;
-    drain_request.store    <= 1'b1;
-    drain_request.use_mask <= 4'b0001;
-    drain_request.id       <= {2'b00, drain_ptr_next[3:0]};
-    for (int e = 0; e < SQ_DEPTH; e++) begin
-      if (drain_onehot_next[e]) begin
-        drain_bank_select[line[e][2:0]] <= 1'b1;
-        drain_request.line              <= line[e][35:3];
-        drain_request.nibble            <= {15'd0, nibble[e]};
-        drain_request.pair              <= {3'd0, pair[e]};
-        drain_request.tag               <= commit_value[e];
-      end
-    end
+    drain_writes      <= pick_writes[drain_advance];
+    drain_bank_select <= pick_bank_select[drain_advance];
+    drain_request     <= pick_request[drain_advance];
   end
 
   always_comb begin
@@ -471,9 +494,23 @@ module mtu_store_queue
   // cycle can report, since a response comes cycles after the drain, and
   // such an entry is neither reserved nor given its line now. The flag is
   // therefore formed without the reservation, line write and drain of this
-  // cycle.
+  // cycle. The responses of this cycle come from the far end of the spine,
+  // so they are matched against the head index rather than decoded per
+  // entry.
+  logic             head_waited;
+  logic             head_failed_done;
+  logic [BANKS-1:0] head_response;
+
+  always_comb begin
+    head_waited      = |(head_onehot_next[0] & writes & (wait_done | wait_over));
+    head_failed_done = |(head_onehot_next[0] & writes & failed & done & (wait_done | wait_over));
+    for (int b = 0; b < BANKS; b++) begin
+      head_response[b] = rsp_valid[b] & rsp_store_done[b] & (rsp_id[b][3:0] == head_next[3:0]);
+    end
+  end
+
   assign error_valid_next = (drain_ptr != head_next)
-                          & |(head_onehot_next[0] & writes & failed_after & done_after & (wait_done | wait_over));
+                          & ((head_failed_done & ~|head_response) | (head_waited & |(head_response & rsp_error)));
 
   // Line and identifier of the head after the edge, for the bus record
   always_ff @(posedge clk) begin

@@ -79,18 +79,6 @@ module mtu_top
     .rst_out_n (rst_sync_n)
   );
 
-  // A second synchronizer, placed beside the AXI manager, only gates the
-  // AXI valid and ready outputs. The main one also drives the synchronous
-  // reset of every register, and its buffer tree is too slow for the ports.
-  logic axi_rst_sync_n;
-
-  mtu_reset_sync u_axi_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (axi_rst_sync_n)
-  );
-
   // ---------------------------------------------------------------------------
   // Internal nets
   // ---------------------------------------------------------------------------
@@ -106,6 +94,7 @@ module mtu_top
   logic                       alloc;
   trace_slot_t [3:0]          alloc_slot;
   plan_t                      alloc_plan;
+  logic [3:0]                 alloc_writes;
   logic [1:0]                 lane_present;
   logic [1:0][40:0]           lane_block;
   issue_t                     issue;
@@ -124,7 +113,9 @@ module mtu_top
   logic                       bq_empty;
   logic [1:0]                 next_valid;
   bundle_t [1:0]              next_bundle;
-  logic [1:0]                 next_done;
+  logic                       next_done;
+  logic [3:0][3:0]            head_bank_mem;
+  logic [3:0][3:0]            head_bank_primary;
   bundle_t                    head_bundle;
   logic                       commit_next;
 
@@ -165,8 +156,11 @@ module mtu_top
   logic [BANKS-1:0]           fill_req_valid;
   logic [BANKS-1:0]           fill_req_ready;
   logic [BANKS*36-1:0]        fill_req_line;
+  logic [BANKS-1:0]           axi_fill_valid;
+  logic [127:0]               axi_fill_data;
+  logic [BANKS-1:0]           axi_fill_error;
   logic [BANKS-1:0]           fill_valid;
-  logic [127:0]               fill_data;
+  logic [3:0][127:0]          fill_data;
   logic [BANKS-1:0]           fill_error;
   logic [BANKS-1:0]           evict_valid;
   logic [BANKS-1:0]           evict_grant;
@@ -202,6 +196,7 @@ module mtu_top
     .alloc        (alloc),
     .alloc_slot   (alloc_slot),
     .alloc_plan   (alloc_plan),
+    .alloc_writes (alloc_writes),
     .lane_present (lane_present),
     .lane_block   (lane_block),
     .issue        (issue),
@@ -291,29 +286,32 @@ module mtu_top
   // Bundle queue, E4 to E7
   // ---------------------------------------------------------------------------
   mtu_bundle_queue u_bundle_queue (
-    .clk            (clk),
-    .rst_n          (rst_sync_n),
-    .alloc          (alloc),
-    .alloc_slot     (alloc_slot),
-    .alloc_plan     (alloc_plan),
-    .alloc_sq_start (sq_tail),
-    .tail           (bq_tail),
-    .free           (bq_free),
-    .slot_free      (bq_slot_free),
-    .lane3          (lane3),
-    .fwd_valid      (fwd_valid),
-    .fwd_ptr        (fwd_ptr),
-    .rsp_valid      (rsp_valid),
-    .rsp_store_done (rsp_store_done),
-    .rsp_id         (rsp_id),
-    .rsp_tag        (rsp_tag),
-    .rsp_error      (rsp_error),
-    .commit_next    (commit_next),
-    .next_valid     (next_valid),
-    .next_bundle    (next_bundle),
-    .next_done      (next_done),
-    .head_bundle    (head_bundle),
-    .empty          (bq_empty)
+    .clk               (clk),
+    .rst_n             (rst_sync_n),
+    .alloc             (alloc),
+    .alloc_slot        (alloc_slot),
+    .alloc_plan        (alloc_plan),
+    .alloc_writes      (alloc_writes),
+    .alloc_sq_start    (sq_tail),
+    .tail              (bq_tail),
+    .free              (bq_free),
+    .slot_free         (bq_slot_free),
+    .lane3             (lane3),
+    .fwd_valid         (fwd_valid),
+    .fwd_ptr           (fwd_ptr),
+    .rsp_valid         (rsp_valid),
+    .rsp_store_done    (rsp_store_done),
+    .rsp_id            (rsp_id),
+    .rsp_tag           (rsp_tag),
+    .rsp_error         (rsp_error),
+    .commit_next       (commit_next),
+    .next_valid        (next_valid),
+    .next_bundle       (next_bundle),
+    .next_done         (next_done),
+    .head_bundle       (head_bundle),
+    .head_bank_mem     (head_bank_mem),
+    .head_bank_primary (head_bank_primary),
+    .empty             (bq_empty)
   );
 
   // ---------------------------------------------------------------------------
@@ -327,6 +325,8 @@ module mtu_top
     .next_bundle            (next_bundle),
     .next_done              (next_done),
     .head_bundle            (head_bundle),
+    .head_bank_mem          (head_bank_mem),
+    .head_bank_primary      (head_bank_primary),
     .commit_next            (commit_next),
     .entry_tag              (entry_tag),
     .entry_slot             (entry_slot),
@@ -402,13 +402,14 @@ module mtu_top
   mtu_axi_manager u_axi (
     .clk            (clk),
     .rst_n          (rst_sync_n),
-    .rst_sync_n     (axi_rst_sync_n),
+    .rst_port_n     (rst_n),
+    .scan_mode      (scan_mode),
     .fill_req_valid (fill_req_valid),
     .fill_req_ready (fill_req_ready),
     .fill_req_line  (fill_req_line),
-    .fill_valid     (fill_valid),
-    .fill_data      (fill_data),
-    .fill_error     (fill_error),
+    .fill_valid     (axi_fill_valid),
+    .fill_data      (axi_fill_data),
+    .fill_error     (axi_fill_error),
     .evict_valid    (evict_valid),
     .evict_grant    (evict_grant),
     .evict_line     (evict_line),
@@ -449,6 +450,30 @@ module mtu_top
   );
 
   // ---------------------------------------------------------------------------
+  // Fill registers in the spine
+  // ---------------------------------------------------------------------------
+  // The fill is registered once more beside each column of two partitions,
+  // because the AXI manager's own register is up to 590 um from their pins.
+  // A column's data register loads only on a fill to one of its banks.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      fill_valid <= '0;
+      fill_error <= '0;
+    end else begin
+      fill_valid <= axi_fill_valid;
+      fill_error <= axi_fill_error;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_fill_column
+    always_ff @(posedge clk) begin
+      if (axi_fill_valid[c] | axi_fill_valid[c + 4]) begin
+        fill_data[c] <= axi_fill_data;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Bank partitions
   // ---------------------------------------------------------------------------
   mtu_bank u_bank0 (
@@ -472,7 +497,7 @@ module mtu_top
     .fill_req_ready (fill_req_ready[0]),
     .fill_req_line  (fill_req_line[0 +: 36]),
     .fill_valid     (fill_valid[0]),
-    .fill_data      (fill_data),
+    .fill_data      (fill_data[0]),
     .fill_error     (fill_error[0]),
     .evict_valid    (evict_valid[0]),
     .evict_grant    (evict_grant[0]),
@@ -510,7 +535,7 @@ module mtu_top
     .fill_req_ready (fill_req_ready[1]),
     .fill_req_line  (fill_req_line[36 +: 36]),
     .fill_valid     (fill_valid[1]),
-    .fill_data      (fill_data),
+    .fill_data      (fill_data[1]),
     .fill_error     (fill_error[1]),
     .evict_valid    (evict_valid[1]),
     .evict_grant    (evict_grant[1]),
@@ -548,7 +573,7 @@ module mtu_top
     .fill_req_ready (fill_req_ready[2]),
     .fill_req_line  (fill_req_line[72 +: 36]),
     .fill_valid     (fill_valid[2]),
-    .fill_data      (fill_data),
+    .fill_data      (fill_data[2]),
     .fill_error     (fill_error[2]),
     .evict_valid    (evict_valid[2]),
     .evict_grant    (evict_grant[2]),
@@ -586,7 +611,7 @@ module mtu_top
     .fill_req_ready (fill_req_ready[3]),
     .fill_req_line  (fill_req_line[108 +: 36]),
     .fill_valid     (fill_valid[3]),
-    .fill_data      (fill_data),
+    .fill_data      (fill_data[3]),
     .fill_error     (fill_error[3]),
     .evict_valid    (evict_valid[3]),
     .evict_grant    (evict_grant[3]),
@@ -624,7 +649,7 @@ module mtu_top
     .fill_req_ready (fill_req_ready[4]),
     .fill_req_line  (fill_req_line[144 +: 36]),
     .fill_valid     (fill_valid[4]),
-    .fill_data      (fill_data),
+    .fill_data      (fill_data[0]),
     .fill_error     (fill_error[4]),
     .evict_valid    (evict_valid[4]),
     .evict_grant    (evict_grant[4]),
@@ -662,7 +687,7 @@ module mtu_top
     .fill_req_ready (fill_req_ready[5]),
     .fill_req_line  (fill_req_line[180 +: 36]),
     .fill_valid     (fill_valid[5]),
-    .fill_data      (fill_data),
+    .fill_data      (fill_data[1]),
     .fill_error     (fill_error[5]),
     .evict_valid    (evict_valid[5]),
     .evict_grant    (evict_grant[5]),
@@ -700,7 +725,7 @@ module mtu_top
     .fill_req_ready (fill_req_ready[6]),
     .fill_req_line  (fill_req_line[216 +: 36]),
     .fill_valid     (fill_valid[6]),
-    .fill_data      (fill_data),
+    .fill_data      (fill_data[2]),
     .fill_error     (fill_error[6]),
     .evict_valid    (evict_valid[6]),
     .evict_grant    (evict_grant[6]),
@@ -738,7 +763,7 @@ module mtu_top
     .fill_req_ready (fill_req_ready[7]),
     .fill_req_line  (fill_req_line[252 +: 36]),
     .fill_valid     (fill_valid[7]),
-    .fill_data      (fill_data),
+    .fill_data      (fill_data[3]),
     .fill_error     (fill_error[7]),
     .evict_valid    (evict_valid[7]),
     .evict_grant    (evict_grant[7]),

@@ -13,8 +13,9 @@ if {![grt::have_routes]} {
 }
 
 # TOP_DRT_ITERATIONS caps the router's passes for a first reading of a new
-# floorplan. Each pass took more than an hour at this size, and the database
-# is written only at the end. Unset, the router runs to its own limit.
+# floorplan. Each pass took about an hour at this size, and the database is
+# written only at the end. The router counts passes from 0 and ends after
+# the one named, so 1 gives two passes. Unset, it runs to its own limit.
 set iterations {}
 if {[info exists ::env(TOP_DRT_ITERATIONS)] && $::env(TOP_DRT_ITERATIONS) ne ""} {
     set iterations [list -droute_end_iter $::env(TOP_DRT_ITERATIONS)]

@@ -71,5 +71,7 @@ M4:
 
 The second pass was at 30% with 41,066 markers after 24 minutes. The
 router writes its database only at the end, so that route was stopped, and
-the stage was run again with one pass (``TOP_DRT_ITERATIONS=1``), to give
-the final database, the GDS and the sign-off run a first reading.
+the stage was run again with ``TOP_DRT_ITERATIONS=1`` to give the final
+database a first reading. The router counts its passes from 0 and ends
+after the one named, so that run made two passes, the first again with
+52,557 markers.

@@ -10,68 +10,73 @@ over one AXI4 manager. It is built in ASAP7 at 800 MHz as the top level
 `mtu_top` with eight hardened copies of the partition `mtu_bank`, each holding
 twelve SRAM macros (96 in all).
 
-![Routed partition mtu_bank, run 110](doc/img/mtu_bank_route.png)
+![Placed top mtu_top, run 030](doc/img/mtu_top_place.png)
 
-The picture shows the routed partition of run 110: four way columns of three
-macros in facing pairs around two logic channels, with the M5 and M6 grid
-over them and the signal routing on M2 to M6. The placed top of run 024, by
-unit, is in [doc/img/mtu_top_place.png](doc/img/mtu_top_place.png).
+The picture shows the placed top of run 030 by unit: the eight partitions
+in two rows facing the 119.88 um spine, the west column with intake,
+translation, bundle queue, policy and store queue, and the AXI manager in
+the east column. The routed partition of run 110 is in
+[doc/img/mtu_bank_route.png](doc/img/mtu_bank_route.png).
 
 **The design is not signed off.** The partition is routed, filled, streamed
-and through a full `signoff run`. The top has a clock tree and misses setup
-by about 1 ns, and its routing, GDS and sign-off run are not finished.
+and through a full `signoff run`, recorded in runs/signoff.csv. The top is
+placed with the routable spine and globally routed; its detailed routing,
+GDS and sign-off run are not finished.
 
 ## Targets and results
 
 The figures below come from the runs named in the table; runs/ holds the
-table of runs and their records. The bench figures are from commit 97c96fd,
-which also holds the RTL freeze. The partition figures are from run 110, built
-and signed off with the flow of ac502b6 (run 109 is the run before the SRAM
-leaf buffers of the clock tree). The top's clock tree (run 025) was
-built from the RTL before 97c96fd; that commit's RTL was placed only in
-scratch (run 050). Figures that rest on placement parasitics, ideal clocks
-or the typical-only fakeram timing views are estimates.
+table of runs and their records. The partition figures are from run 111
+(flow of 91550be, RTL of 97c96fd), recorded by run 112. The top's routed
+figures are from run 030, built with the flow of ee1fd92 (detailed routing
+capped as 08375fb allows) from the RTL of 97c96fd. The top's clock-tree
+script (84cba6b, trial 031) and the RTL (bb1c0a6, run 051) were changed
+after that run, so the next top run starts again from synthesis. The bench figures are from bb1c0a6. Figures that rest
+on placement parasitics, ideal clocks or the typical-only fakeram timing
+views are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Lookup rate | at least 2.0 per cycle | 2.000 | bench `workload` |
-| Hit latency | at most 9 cycles | 8 in `workload`; worst qualifying hit 9 over all runs | bench |
+| Lookup rate | at least 2.0 per cycle | 2.000 | bench `workload`, bb1c0a6 |
+| Hit latency | at most 9 cycles | 8 in `workload`; worst qualifying hit 9 over all runs | bench, bb1c0a6 |
 | Two stores per bundle | 2.0 lookups per cycle | 1.000, open | bench `two_stores`, run 201 |
-| clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +28.3 ps routed, extracted parasitics | run 110 |
-| clk, top | as above | WNS -985.5 ps after the clock tree (RTL before 97c96fd); -523.8 ps placed with the RTL of 97c96fd (estimate), open | runs 025, 050 |
-| Hold at SS and FF | no violation | partition +6.2 ps, routed; top +10.0 ps after the tree (estimate) | runs 110, 025 |
-| Insertion delay | at most 595 ps | partition 210.4 ps at SS from its pin; top 524.6 ps at SS, partitions included (estimate) | runs 110, 025 |
-| Skew | at most 100 ps | partition 44.2 ps at SS; top 101.4 ps at SS, open | runs 110, 025 |
-| SLVT share | at most 32% of cells | partition 24.3% routed; top 21.9% placed | runs 109, 050 |
-| Partition utilization | 53% | 53.0% | run 110 |
-| Top channels | at most 12 um | 10.31 um | run 024 |
-| Top outline | 2:1 | 655.56 x 327.78 um | run 024 |
-| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top not routed | run 110 |
-| Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top not run | run 110 |
-| DRC, LVS | no class beyond a stock block's | partition clean (0 router markers, `signoff` DRC and LVS pass); top not run | run 110 |
-| Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 109 |
-| Top cells | 17,000 planned, limit 34,000 | 113,559 in synthesis (RTL of 97c96fd), open | run 050 |
-| Coverage | 90% of lines and branches | 99.6% and 99.2% (run without `two_stores`), open | bench |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 (run without `two_stores`), open | bench |
+| clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +30.6 ps routed, extracted parasitics | run 111 |
+| clk, top | as above | functional paths -95.7 ps placed with the RTL of bb1c0a6 (estimate, goal -62 ps), open; run 030 (earlier RTL) -463.2 ps placed, -619.0 ps at global route | runs 051, 030 |
+| Hold at SS and FF | no violation | partition +6.5 ps at FF, routed; top -65.8 ps at FF at global route (run 030), open | runs 111, 030 |
+| Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 636.5 ps in run 030, open; 583.8 ps in trial 031 before repair (estimate) | runs 111, 030, 031 |
+| Skew | at most 100 ps | partition 45.0 ps at SS; top 202.0 ps in run 030, open; 78.8 ps at SS and 61.2 ps at FF in trial 031 before repair (estimate) | runs 111, 030, 031 |
+| SLVT share | at most 32% of cells | partition 24.2% routed; top 21.6% placed (run 030), 23.3% (run 051) | runs 111, 030, 051 |
+| Partition utilization | 53% | 53.0% | run 111 |
+| Top channels | at most 12 um | 10.31 um | run 030 |
+| Top outline | 2:1 | 815.40 x 407.70 um, spine 119.88 um | run 030 |
+| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top global route on M2-M7 with an overflow of 1,451, detailed routing not finished | runs 111, 030 |
+| Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top not run on a routed grid | run 111 |
+| DRC, LVS | no class beyond a stock block's | partition clean (0 router markers, `signoff` DRC and LVS pass); top 52,557 router markers after the first pass, no GDS | runs 111, 030 |
+| Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
+| Top cells | 17,000 planned, limit 34,000 | 114,924 in synthesis (RTL of bb1c0a6), open | run 051 |
+| Coverage | 90% of lines and branches | 99.6% and 99.3% (run without `two_stores`), open | bench, bb1c0a6 |
+| Mutants | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 (run without `two_stores`), open | bench, bb1c0a6 |
+| Gate-level runs of the partition | every bench run on the netlists | 22 of 24 (both netlists, all but `two_stores`) | run 113 |
 
 ## Closed and open
 
 Closed at this commit:
 - Specification, interface, design review and integration documents (doc/).
 - RTL of both levels, frozen from commit 97c96fd (specification, section
-  13.3). A later RTL change names its reason from a report, a review or a
-  failing test.
+  13.3). Later RTL changes name their reason from a report, a review or a
+  failing test (bb1c0a6: the placed timing report of run 030).
 - Murphi models of the bank and L2 messages and of the commit pipeline, both
   passing, each rule shown necessary by a run without it (`make model`).
 - Python reference model with its unit tests.
 - Self-checking testbench of twelve runs; eleven pass.
 - Constraints by mode for both levels; the early sign-off checks pass on the
   placed partition and on the synthesized top.
-- Partition flow to GDS: scan chains stitched by placement, clock tree with
-  the SRAM clock pins on leaf buffers of their own, routing, fill, GDS, and
-  the views for the top (LEF, Liberty for SS, TT and FF each written in its
-  own session, netlist, SPEF).
-- Top flow through the clock tree.
+- Partition flow to GDS and its full `signoff run`, recorded in
+  runs/signoff.csv. It fails only on the items that `two_stores` holds open
+  (bench, coverage, mutants, gate-level runs).
+- Top floorplan with a spine wide enough to route globally (overflow 1,451
+  against 794,434 at 40 um), flow through global routing, and the own
+  checks with their failing cases.
 
 Open, with their rows in signoff/pending where `signoff` judges them, and
 under keys without a colon for the project's own checks:
@@ -79,28 +84,30 @@ under keys without a colon for the project's own checks:
   queue drains one entry per cycle and holds each of its 16 entries about 14
   cycles (second review case 3). Because that run fails, the coverage,
   mutant and gate-level checks refuse to judge, and the figures above come
-  from a copy of the configuration without it.
-- Top timing misses by about 0.5 ns with the frozen RTL (run 050), mostly
-  on wire between the west units, the spine and the partitions.
+  from a copy of the configuration without it. Three mutants of the latest
+  draw survive without an argument and need better tests.
+- Top timing misses by 95.7 ps on functional paths in placement with the
+  RTL of bb1c0a6 (run 051): responses of the far partitions into the commit
+  decision, the head selects and the E1 region compare.
 - The top is far over its planned size (specification, section 12).
-- Partition pin slew: 26 scan-enable pins of the miss handler's fill-data
-  registers exceed 0.32 ns at SS (0.331 ns), 29 at FF (run 110). The clock
-  slew of run 109 (78.3 ps against 60 ps on the two leaves that carried an
-  SRAM clock pin) is cleared by the SRAM leaf buffers (31.1 ps in run 110).
-- Top skew is 1.4 ps over its limit after the tree (run 025).
-- Gate-level simulation of the partition fails in every run at cycle 1 from
-  random and all-ones start states, with `viol_valid` high during `rst_n`:
-  the synchronous reset clears the violation queue's valid flag only at the
-  first clk edge (runs 109 and 110). The RTL runs start from zero and pass.
-- In the top's tree, buffers placed by the tree script share their names
-  with their nets, so OpenSTA reads the nets' inner nodes as buffer pins and
-  25 clock nets are only partly annotated in the flat timing trial.
-- Top routing, GDS, IR drop, DRC, LVS and its full `signoff run` are not
-  finished, so `make signoff` has not been run through.
+- The top's clock tree of run 030 missed insertion (636.5 ps) and skew
+  (202.0 ps). The tree script now builds a tree per region and balances the
+  partition branches, which gave 583.8 ps and 78.8 ps before repair in trial
+  031, not yet routed.
+- The top's detailed routing did not finish in this session: each pass of
+  the router takes about an hour at 8 threads, and the first left 52,557
+  markers, mostly end-of-line keep-outs and shorts on M2 to M4 (run 030).
+  The top therefore has no final database, GDS, IR run, DRC, LVS or full
+  `signoff run`, and `make signoff` has not been run through. Hold at FF
+  was -65.8 ps at global route, and the flow has no post-route hold repair
+  yet.
+- Partition hold at FF is +6.5 ps, below the margin of about 5 ps by which
+  hold inside a block can read worse in flat timing.
 - The project's own checks (flat timing, insertion and skew across the
   hierarchy, top floorplan, SLVT share, scan shift, four-state reset) have
-  run only on placed or partly routed netlists; each is seen to fail on its
-  bad input in tests/cases/ (`make check-own-fail`, `make check-sim-fail`).
+  run only on placed or partly routed netlists; each is seen to
+  fail on its bad input in tests/cases/ (`make check-own-fail`, `make
+  check-sim-fail`).
 
 ## Use
 
@@ -154,6 +161,7 @@ The checks are listed in the following table.
 | SLVT share | SLVT cells over all standard cells of the top and the eight partition copies, taps and fillers excluded | At most 32% | `vt_share.py` |
 | Scan shift | A walking one and a random word through every chain of each level in Icarus, with data inputs left unknown | Each chain shifts exactly its length | `scan_shift.py` |
 | Reset | Four-state simulation of the top with eight partition copies, started from an unknown state with both resets held for 8 clk cycles | No control output unknown from cycle 8 | `reset_xcheck.py` |
+| Drop-analysis feed points | The [power] sources of the top's sign-off configuration against the bumps that the grid stage draws | Every bump fed at its three points, nothing else | `power_sources.py` |
 
 Neither level's SDC limits the clock-path slew (it has no
 `set_max_transition -clock_path`), so no slew check is written. The
@@ -173,6 +181,7 @@ the expected line. The cases are listed in the following table.
 | SLVT share | `slvt_heavy_top.v` | `FAIL  SLVT 41.4%` |
 | Scan shift | `scan_cut_bank.v`, chain 2 cut by a tie cell | `FAIL chain 2: cut at tie_cell` |
 | Reset | `reset_unreset_top.v`, a valid flop without reset | `FAIL viol_valid: never known` |
+| Feed points | `moved_bump.txt`, two bumps that the configuration does not list | `power_sources: FAIL` |
 
 ## Layout of the repository
 

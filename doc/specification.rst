@@ -1704,3 +1704,21 @@ decisions at the top (run 050) on. A later RTL change needs a reason from a
 report, a review or a failing test, and the change names that reason. From
 the freeze on, continuous integration also runs the coverage check of
 ``signoff``, with a bar of 90% of lines and of branches.
+
+The changes made since the freeze are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Change
+     - Reason
+   * - 051
+     - Fill register per column of two partitions in the spine, bank tags
+       registered with the head bundle at E7, and six smaller changes to the
+       intake, store queue, bundle queue, policy and AXI manager (sections
+       3.1, 5.1 and 7.1)
+     - Placed timing report of run 030: -463.2 ps on the fill broadcast,
+       -312.9 ps on the E1 region compare, -291.1 ps on the responses into
+       the policy

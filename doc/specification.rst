@@ -1593,7 +1593,9 @@ in place by the top testbench. The runs are listed in the following table.
    * - ``misses``
      - Set conflicts, dirty victims, varied L2 latency, and a fixed
        replacement program on every set of every bank that checks each
-       pseudo-LRU decision and one fill per new line
+       pseudo-LRU decision and one fill per new line, and four buffered
+       stores to one set in every bank, rotated over the ways, whose
+       write-backs are read back from each way
    * - ``forwarding``
      - Load in the next bundle, in the same bundle and behind a miss, and
        the younger of two stores taken from each of the 16 store-queue
@@ -1606,7 +1608,9 @@ in place by the top testbench. The runs are listed in the following table.
    * - ``axi_errors``
      - Fill and eviction errors, a failed fill with a buffered victim, a store
        to a line whose fill always fails, 20 failed drains back to back
-       followed by an apply that needs every entry released
+       followed by an apply that needs every entry released, and a failed
+       eviction at a commit of three or of four records, swept over 25 fill
+       delays, that must accept the following bundles in the same cycles
    * - ``ring``
      - Back-to-back frames, a region change during traffic, frames during a
        clk reset, a half-written shadow set followed by ``rst_n`` alone,

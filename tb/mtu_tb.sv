@@ -153,6 +153,7 @@ module mtu_tb;
   int     l2_ready_percent = 100;
   int     l2_latency_min   = 8;
   int     l2_latency_max   = 16;
+  int     l2_read_offset   = 0;
   logic   l2_hold_wready   = 1'b0;
   logic   l2_busy;
   int     l2_reads, l2_writes, l2_write_errors, l2_reads_outstanding, l2_writes_owed, l2_errors;
@@ -163,6 +164,7 @@ module mtu_tb;
     .ready_percent     (l2_ready_percent),
     .latency_min       (l2_latency_min),
     .latency_max       (l2_latency_max),
+    .read_offset       (l2_read_offset),
     .hold_wready       (l2_hold_wready),
     .seed              (longint'(seed)),
     .axi_awvalid       (axi_awvalid),
@@ -945,6 +947,41 @@ module mtu_tb;
         if (victims[b].size() != 0) fail($sformatf("bank %0d wrote back %0d lines fewer than expected", b, victims[b].size()));
     endtask
 
+    // Write-back into the line's own way. Loads keep each bank's array port
+    // busy while stores reach all four lines of one set, so the write buffer
+    // holds the four lines at once. The first line stored moves on by one
+    // way in each of four sets, so every buffer line carries every way.
+    task automatic check_write_back_ways();
+      for (int rotation = 0; rotation < 4; rotation++) begin
+        int set;
+        set = 120 + rotation;
+        for (int b = 0; b < 8; b++)
+          for (int t = 0; t < 4; t++) push(load(CL_QUIET, 6'd0, address(BASE0, t, set, b, 31)));
+        quiesce();
+
+        for (int b = 0; b < 8; b++)
+          for (int k = 0; k < 16; k++) begin
+            int t;
+            t = (rotation + k) % 4;
+            push(store(4'(CL_STORE_1 + (k + b) % 4), 6'd0, address(BASE0, t, set, b, k)),
+                 load(CL_QUIET, 6'd0, address(BASE0, (t + 1) % 4, set, b, 20 + k % 8)),
+                 load(CL_QUIET, 6'd0, address(BASE0, (t + 2) % 4, set, b, 20 + k % 8)));
+          end
+        quiesce();
+
+        for (int b = 0; b < 8; b++)
+          for (int t = 0; t < 4; t++) begin
+            int k;
+            k = (t - rotation + 4) % 4;
+            push(load(CL_LOAD_REPORT, 6'd1, address(BASE0, t, set, b, k)),
+                 load(CL_LOAD_REPORT, 6'd2, address(BASE0, t, set, b, k + 4)),
+                 load(CL_LOAD_REPORT, 6'd3, address(BASE0, t, set, b, k + 8)),
+                 load(CL_LOAD_REPORT, 6'd4, address(BASE0, t, set, b, k + 12)));
+          end
+        quiesce();
+      end
+    endtask
+
     function automatic real rate_over(int first, int last);
       int operations;
       if (last <= first) return 0.0;
@@ -1060,6 +1097,7 @@ module mtu_tb;
             push(load(CL_LOAD_REPORT, 6'd1, address(BASE0, t, s, b, urand(32))),
                  load(CL_LOAD_REPORT, 6'd2, address(BASE0, t, s, b + 1, urand(32))));
       quiesce();
+      check_write_back_ways();
       viol_ready_percent = 100;
       check_status();
       if (l2_writes == 0) fail("no eviction happened");
@@ -1400,7 +1438,67 @@ module mtu_tb;
         viol_ready_percent = 100;
         quiesce();
       end
+      check_bus_record_timing();
       check_status();
+    endtask
+
+    // A failed eviction that arrives as the head bundle commits. With at
+    // most four records in the violation queue, its bus record goes in at the
+    // next edge whether the head wrote three records or four, so the bundles
+    // behind must be accepted in the same cycles in both cases. The fourth
+    // bundle behind the head evicts a dirty line of the write-error region
+    // from bank 6, and the fill delay moves the head's commit across the
+    // eviction error.
+    task automatic check_bus_record_timing();
+      localparam int DELAYS  = 25;
+      localparam int BUNDLES = 15;
+      longint offsets[2][BUNDLES];
+      string  text;
+
+      l2_latency_min     = 40;
+      l2_latency_max     = 40;
+      l2_ready_percent   = 100;
+      viol_ready_percent = 100;
+
+      // Dirty victims
+      for (int trial = 0; trial < 2 * DELAYS; trial++)
+        push(store(CL_STORE_A, 6'd0, address(BASE3, 0, 150 + trial, 6, 1)));
+      quiesce();
+      for (int t = 1; t < 4; t++)
+        for (int trial = 0; trial < 2 * DELAYS; trial++)
+          push(load(CL_QUIET, 6'd0, address(BASE0, t, 150 + trial, 6, 0)));
+      quiesce();
+
+      // Three records or four at the head
+      for (int delay = 0; delay < DELAYS; delay++) begin
+        for (int variant = 0; variant < 2; variant++) begin
+          int set, first, errors_before;
+          set            = 150 + 2 * delay + variant;
+          l2_read_offset = delay - 8;
+          errors_before  = l2_write_errors;
+          first          = bundles_accepted;
+          push(load(CL_LOAD_REPORT, 6'd1, address(BASE0, 9, set, 1, 0)),
+               alu(CL_ALU_REPORT, 6'd2, 6'd0, 6'd0),
+               alu(CL_ALU_REPORT, 6'd3, 6'd0, 6'd0),
+               alu(variant == 0 ? CL_QUIET : CL_ALU_REPORT, 6'd4, 6'd0, 6'd0));
+          for (int k = 1; k < BUNDLES; k++) begin
+            if (k == 4) push(load(CL_QUIET, 6'd0, address(BASE0, 4, set, 6, 0)));
+            else push(alu(CL_QUIET, 6'd9, 6'd9, 6'd9));
+          end
+          quiesce();
+          if (l2_write_errors == errors_before)
+            fail($sformatf("fill delay %0d: no failed eviction from set %0d of bank 6", delay - 8, set));
+          for (int k = 0; k < BUNDLES; k++)
+            offsets[variant][k] = accept_cycle_q[first + k] - accept_cycle_q[first];
+        end
+        if (offsets[0] != offsets[1]) begin
+          text = "";
+          for (int k = 0; k < BUNDLES; k++) text = {text, $sformatf(" %0d/%0d", offsets[0][k], offsets[1][k])};
+          fail($sformatf("fill delay %0d: bundles behind a head of three and of four records accepted at different cycles (three/four):%s",
+                         delay - 8, text));
+        end
+      end
+      l2_read_offset = 0;
     endtask
 
     // Config used for the region change: class 7 also checks rs1, and region 0 moves
@@ -1877,6 +1975,18 @@ module mtu_tb;
       end else begin
         live_invalid = 1'b0;
         model.live = config_from_shadow(u_ring.shadow);
+      end
+    end
+
+    // The AXI port leaves reset through its own synchronizer, at the second
+    // clk edge after rst_n rises, and from then on takes every R and B beat
+    if (rst_n && !in_reset) begin
+      if (cycle - release_cycle < 2) begin
+        if (axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready)
+          bench.fail($sformatf("AXI valid or ready high at clk edge %0d after rst_n rose, before the reset synchronizer released",
+                               cycle - release_cycle + 1));
+      end else if (!axi_rready || !axi_bready) begin
+        bench.fail("axi_rready or axi_bready low out of reset");
       end
     end
 

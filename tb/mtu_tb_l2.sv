@@ -9,6 +9,7 @@ module mtu_tb_l2 (
   input  int              ready_percent,
   input  int              latency_min,
   input  int              latency_max,
+  input  int              read_offset,
   input  logic            hold_wready,
   input  longint unsigned seed,
 
@@ -173,7 +174,7 @@ module mtu_tb_l2 (
         read_pending[axi_arid] = 1'b1;
         read_line[axi_arid]    = axi_araddr[39:4];
         read_data[axi_arid]    = l2_line(axi_araddr[39:4]);
-        read_due[axi_arid]     = cycle + longint'(latency());
+        read_due[axi_arid]     = cycle + longint'(latency() + read_offset);
       end
 
       // Write address and data

@@ -31,7 +31,7 @@ table of runs and their records. The partition figures are from run 111
 figures are from run 030, built with the flow of ee1fd92 (detailed routing
 capped as 08375fb allows) from the RTL of 97c96fd. The top's clock-tree
 script (84cba6b, trial 031) and the RTL (bb1c0a6, run 051) were changed
-after that run, so the next top run starts again from synthesis. The bench figures are from bb1c0a6. Figures that rest
+after that run, so the next top run starts again from synthesis. The bench figures are from bb1c0a6 and its testbench of e1737c7. Figures that rest
 on placement parasitics, ideal clocks or the typical-only fakeram timing
 views are estimates.
 
@@ -55,7 +55,7 @@ views are estimates.
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
 | Top cells | 17,000 planned, limit 34,000 | 114,924 in synthesis (RTL of bb1c0a6), open | run 051 |
 | Coverage | 90% of lines and branches | 99.6% and 99.3% (run without `two_stores`), open | bench, bb1c0a6 |
-| Mutants | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 (run without `two_stores`), open | bench, bb1c0a6 |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (run without `two_stores`), open | bench, e1737c7 |
 | Gate-level runs of the partition | every bench run on the netlists | 22 of 24 (both netlists, all but `two_stores`) | run 113 |
 
 ## Closed and open
@@ -84,8 +84,7 @@ under keys without a colon for the project's own checks:
   queue drains one entry per cycle and holds each of its 16 entries about 14
   cycles (second review case 3). Because that run fails, the coverage,
   mutant and gate-level checks refuse to judge, and the figures above come
-  from a copy of the configuration without it. Three mutants of the latest
-  draw survive without an argument and need better tests.
+  from a copy of the configuration without it.
 - Top timing misses by 95.7 ps on functional paths in placement with the
   RTL of bb1c0a6 (run 051): responses of the far partitions into the commit
   decision, the head selects and the E1 region compare.

@@ -75,3 +75,35 @@ the stage was run again with ``TOP_DRT_ITERATIONS=1`` to give the final
 database a first reading. The router counts its passes from 0 and ends
 after the one named, so that run made two passes, the first again with
 52,557 markers.
+
+The second pass took 79 minutes and left 11,288 markers, again mostly
+end-of-line keep-outs, shorts and metal spacing on M2 to M4:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 11288.
+   Metal Spacing      228    123      0   1064      0    282      0     22      0     10      0      8
+   Short                0    315     10    568      4    579      1    100      0    136      0      2
+   eolKeepOut           0   2979      0    572      0   1515      0    108      0     15      0      3
+
+The database was written, but the stage then stopped with a Tcl error in
+its last lines, because its script had been edited on disk during the run
+(a comment only), so make kept no stamp for it.
+
+====================================  ===============  ===============
+Figure                                Run 026 (40 um)  This run
+====================================  ===============  ===============
+Outline                               655.56 x 327.78  815.40 x 407.70
+Worst functional path, placed (SS)    -969.3 ps        -463.2 ps
+Global route overflow                 794,434          1,451
+Setup WNS at global route (SS)        -3,369.6 ps      -619.0 ps
+Hold WNS at global route (FF)         -102.6 ps        -65.8 ps
+Router markers                        261,025 at 10%   11,288 after two
+                                      of the first     passes
+                                      pass
+====================================  ===============  ===============
+
+Not reached in this session: a routed design without markers, post-route
+hold repair, the IR run on the routed grid, DRC and LVS by ``signoff``,
+and the top's full sign-off run.
+

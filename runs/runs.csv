@@ -25,5 +25,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 112,2026-12-25,91550be,mtu_bank,signoff record,0.0306,0.000,0.0065,0,0,19545.7,database of run 111 recorded in runs/signoff.csv; gatesim failures traced to the testbench's reset start
 113,2026-12-25,5b6985c,mtu_bank,gatesim,,,,,,,22 of 24 gate-level items pass on the synthesized and final netlists of run 111; only two_stores fails
 031,2026-12-25,working copy after ee1fd92 (scratch trials),mtu_top,cts trial,,,,,,,register trees by region and a halfway buffer on each partition branch; insertion 505.0-583.8 ps SS and skew 78.8 ps SS 61.2 FF against 202.0 in run 030; stopped before repair
-030,2026-12-25,ee1fd92,mtu_top,detailed route (one pass),-0.596,-123.052,-0.066,1451,52557,,placed WNS -595.8 ps (scan_in shift paths; functional -463.2 fill_data); tree 202.0 ps skew 636.5 ps insertion SS; grt overflow 1451 hold -65.8 ps FF; drt first pass 52557 markers; second pass stopped
+030,2026-12-25,ee1fd92,mtu_top,detailed route (two passes),-0.596,-123.052,-0.066,1451,11288,,placed WNS -595.8 ps (scan_in shift paths; functional -463.2 fill_data); tree 202.0 ps skew 636.5 ps insertion SS; grt overflow 1451 hold -65.8 ps FF; drt 52557 markers after the first pass and 11288 after the second
 051,2026-12-25,working copy after f2af345 (scratch placements at 4 threads),mtu_top,place,-0.0957,-4.715,,,,,functional paths only (scan_in shift paths -596.0); fill registers per column in the spine; bank tags registered at E7; 114924 synth cells; SLVT 23.3%; goal -0.062 not met

@@ -20,8 +20,9 @@ the east column. The routed partition of run 110 is in
 
 **The design is not signed off.** The partition is routed, filled, streamed
 and through a full `signoff run`, recorded in runs/signoff.csv. The top is
-placed with the routable spine and globally routed; its detailed routing,
-GDS and sign-off run are not finished.
+placed with the routable spine and routed in two passes of the detailed
+router, which left 11,288 markers; its GDS and sign-off run are not
+finished.
 
 ## Targets and results
 
@@ -49,9 +50,9 @@ views are estimates.
 | Partition utilization | 53% | 53.0% | run 111 |
 | Top channels | at most 12 um | 10.31 um | run 030 |
 | Top outline | 2:1 | 815.40 x 407.70 um, spine 119.88 um | run 030 |
-| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top global route on M2-M7 with an overflow of 1,451, detailed routing not finished | runs 111, 030 |
+| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, global route overflow 1,451, detailed routing stopped after two passes with markers left | runs 111, 030 |
 | Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top not run on a routed grid | run 111 |
-| DRC, LVS | no class beyond a stock block's | partition clean (0 router markers, `signoff` DRC and LVS pass); top 52,557 router markers after the first pass, no GDS | runs 111, 030 |
+| DRC, LVS | no class beyond a stock block's | partition clean (0 router markers, `signoff` DRC and LVS pass); top 11,288 router markers after two passes, no GDS | runs 111, 030 |
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
 | Top cells | 17,000 planned, limit 34,000 | 114,924 in synthesis (RTL of bb1c0a6), open | run 051 |
 | Coverage | 90% of lines and branches | 99.6% and 99.3% (run without `two_stores`), open | bench, bb1c0a6 |
@@ -94,8 +95,9 @@ under keys without a colon for the project's own checks:
   partition branches, which gave 583.8 ps and 78.8 ps before repair in trial
   031, not yet routed.
 - The top's detailed routing did not finish in this session: each pass of
-  the router takes about an hour at 8 threads, and the first left 52,557
-  markers, mostly end-of-line keep-outs and shorts on M2 to M4 (run 030).
+  the router takes about an hour at 8 threads, and two passes left 11,288
+  markers, mostly end-of-line keep-outs, shorts and spacing on M2 to M4
+  (run 030).
   The top therefore has no final database, GDS, IR run, DRC, LVS or full
   `signoff run`, and `make signoff` has not been run through. Hold at FF
   was -65.8 ps at global route, and the flow has no post-route hold repair

@@ -121,9 +121,9 @@ on `mtu_top`, the partition flow through placement with
 `scripts/check_floorplan.py`, the top's synthesis, and `signoff run --early`
 on both levels. CI calls it as `make -j 4 ci`, so the top's synthesis, which
 reads views of the partition written once its pins and grid are placed, runs
-beside the partition's placement. It took 21.7 minutes on a clean
-checkout of commit c1a62cc, with an empty HOME, while other runs were
-going. Mutants are not in CI, because
+beside the partition's placement. It took 24.8 minutes on a clean
+checkout of commit 0f6b2fb, with an empty HOME, while the top's detailed
+routing ran at 8 threads. Mutants are not in CI, because
 their check refuses while `two_stores` fails and a run takes about 30
 minutes.
 

@@ -35,9 +35,15 @@ foreach net [[ord::get_db_block] getNets] {
 # Filler and supplies
 # -----------------------------------------------------------------------------
 
-# Fillers have only rails, so they go in after routing.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers have only rails, so they go in after routing. Each Vt flavor needs
+# its own, or the filler step stops at the first SLVT row gap (DPL-0050).
+set fillers {}
+foreach vt {L R SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${size}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

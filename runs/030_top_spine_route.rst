@@ -103,6 +103,23 @@ Router markers                        261,025 at 10%   11,288 after two
                                       pass
 ====================================  ===============  ===============
 
+The final stage then stopped at the filler step (DPL-0050, no fillers for
+SLVT), since it offered only LVT fillers. With all three flavors it placed
+613,594 filler instances, wrote the final database, DEF and netlist, and
+timed the flow's own extraction of the route with its markers left. These
+are flow figures on a route with shorts, not sign-off figures:
+
+.. code-block:: text
+
+   slow     setup WNS   -410.6 ps  TNS    -156592.2 ps  hold WNS   -179.7 ps
+   typical  setup WNS   -232.1 ps  TNS      -1878.6 ps  hold WNS   -182.8 ps
+   fast     setup WNS   -186.1 ps  TNS       -921.2 ps  hold WNS   -209.1 ps
+   clock insertion: slow        317.8    489.4    654.3    264.2    308.5    147.8    317.8    654.3    336.4
+
+Reading the SPEF back gave 54 warnings of pins not found on nets named
+after their own buffers (``scan_en_input``), the same clash that the tree
+script's nets had, so those nets are annotated only in part.
+
 Not reached in this session: a routed design without markers, post-route
 hold repair, the IR run on the routed grid, DRC and LVS by ``signoff``,
 and the top's full sign-off run.

@@ -27,3 +27,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 031,2026-12-25,working copy after ee1fd92 (scratch trials),mtu_top,cts trial,,,,,,,register trees by region and a halfway buffer on each partition branch; insertion 505.0-583.8 ps SS and skew 78.8 ps SS 61.2 FF against 202.0 in run 030; stopped before repair
 030,2026-12-25,ee1fd92,mtu_top,detailed route (two passes),-0.596,-123.052,-0.066,1451,11288,,placed WNS -595.8 ps (scan_in shift paths; functional -463.2 fill_data); tree 202.0 ps skew 636.5 ps insertion SS; grt overflow 1451 hold -65.8 ps FF; drt 52557 markers after the first pass and 11288 after the second
 051,2026-12-25,working copy after f2af345 (scratch placements at 4 threads),mtu_top,place,-0.0957,-4.715,,,,,functional paths only (scan_in shift paths -596.0); fill registers per column in the spine; bank tags registered at E7; 114924 synth cells; SLVT 23.3%; goal -0.062 not met
+030,2026-12-25,2fdff07 (final stage),mtu_top,final (route with markers),-0.411,-156.592,-0.209,,11288,,flow extraction of the two-pass route: setup -410.6 ps SS hold -179.7 SS -209.1 FF; insertion 654.3 ps skew 336.4 ps SS; no GDS; 613594 fillers

@@ -42,8 +42,8 @@ views are estimates.
 | Hit latency | at most 9 cycles | 8 in `workload`; worst qualifying hit 9 over all runs | bench, bb1c0a6 |
 | Two stores per bundle | 2.0 lookups per cycle | 1.000, open | bench `two_stores`, run 201 |
 | clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +30.6 ps routed, extracted parasitics | run 111 |
-| clk, top | as above | functional paths -95.7 ps placed with the RTL of bb1c0a6 (estimate, goal -62 ps), open; run 030 (earlier RTL) -463.2 ps placed, -619.0 ps at global route | runs 051, 030 |
-| Hold at SS and FF | no violation | partition +6.5 ps at FF, routed; top -65.8 ps at FF at global route (run 030), open | runs 111, 030 |
+| clk, top | as above | functional paths -95.7 ps placed with the RTL of bb1c0a6 (estimate, goal -62 ps), open; run 030 (earlier RTL) -463.2 ps placed, -619.0 ps at global route, -410.6 ps on the route with markers left (flow extraction) | runs 051, 030 |
+| Hold at SS and FF | no violation | partition +6.5 ps at FF, routed; top -65.8 ps at FF at global route, -209.1 ps on the route with markers left (flow extraction), open | runs 111, 030 |
 | Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 636.5 ps in run 030, open; 583.8 ps in trial 031 before repair (estimate) | runs 111, 030, 031 |
 | Skew | at most 100 ps | partition 45.0 ps at SS; top 202.0 ps in run 030, open; 78.8 ps at SS and 61.2 ps at FF in trial 031 before repair (estimate) | runs 111, 030, 031 |
 | SLVT share | at most 32% of cells | partition 24.2% routed; top 21.6% placed (run 030), 23.3% (run 051) | runs 111, 030, 051 |

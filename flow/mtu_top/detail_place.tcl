@@ -12,10 +12,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Both modes hold scan_en by case analysis, so buffer_ports skipped it and
 # repair would leave its 12,000 loads on the port. It is left free here and
-# gets an input buffer and a buffer tree.
+# gets an input buffer and a buffer tree. The new net must not carry the
+# buffer's name: OpenSTA reads such a net's SPEF nodes as the buffer's pins.
 unset_case_analysis [get_ports scan_en]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [[[$block findBTerm scan_en] getNet] getName]] \
-    -buffer_name scan_en_input -net_name scan_en_input
+    -buffer_name scan_en_input -net_name scan_en_input_net
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -69,6 +69,44 @@ global_route \
     -verbose
 
 estimate_parasitics -global_routing
+report_corner_timing $out/reports/9_grt_before_repair.txt
+
+# -----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# -----------------------------------------------------------------------------
+
+# Hold repair at the tree used placement parasitics, and the routed wires
+# left 65.8 ps of hold misses at FF (run 030). The design is repaired again
+# on the routes, with scan_en left free so that shift paths into SI get hold
+# repair too. Setup repair is capped as at the tree. Moved and new cells are
+# routed again incrementally, so the guides stay complete.
+unset_case_analysis [get_ports scan_en]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 0 -max_iterations 100 -skip_last_gasp
+repair_timing -hold -hold_margin 15
+move_off_partitions
+detailed_placement
+global_route -end_incremental \
+    -congestion_report_file $out/reports/9_congestion_repair.rpt
+
+# Nets that repair changed were estimated by placement until routed here,
+# so wires are repaired once more on the new routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+move_off_partitions
+detailed_placement
+global_route -end_incremental \
+    -congestion_report_file $out/reports/9_congestion_slew.rpt
+
+check_placement -verbose
+global_connect
+
+# Sign-off's modes hold scan_en by case analysis again
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
 report_corner_timing $out/reports/9_grt_timing.txt
 
 write_db $out/9_grt.odb

@@ -71,7 +71,8 @@ outline = picture.layer(100, 0)
 cell.shapes(outline).insert(db.Box(*die))
 
 for name, master, x, y, orient in placed:
-    if master.startswith("TAPCELL") or master not in sizes:
+    # Taps, fillers and decaps would cover the picture after the final stage
+    if re.match(r"(TAPCELL|FILLER|DECAP)", master) or master not in sizes:
         continue
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
@@ -95,7 +96,8 @@ nets_start = text.find("\nNETS ")
 if nets_start >= 0:
     nets = text[nets_start:text.index("END NETS", nets_start)]
     point = re.compile(r"\( (\S+) (\S+)(?: \S+)? \)")
-    for net in nets.split("\n- ")[1:]:
+    # OpenROAD indents each net, so a net starts at a dash after any spaces
+    for net in re.split(r"\n\s*- ", nets)[1:]:
         clock = "+ USE CLOCK" in net
         for segment in re.split(r"\+ ROUTED |\bNEW ", net)[1:]:
             layer = segment.split(None, 1)[0]

@@ -1,6 +1,10 @@
 include = "signoff/mtu_top.limits.toml"
 design = "design.json"
 
+# The top holds about 185,000 cells and 96 macros with its partitions, so
+# every tool's time-out is four times the default.
+patience = 4
+
 # Partition timing views: the routed ones, or views_synth for the
 # synthesized top. The outline LEF of the placed partition serves both.
 [vars]

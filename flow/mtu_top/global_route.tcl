@@ -76,30 +76,25 @@ report_corner_timing $out/reports/9_grt_before_repair.txt
 # -----------------------------------------------------------------------------
 
 # Hold repair at the tree used placement parasitics, and the routed wires
-# left 65.8 ps of hold misses at FF (run 030). The design is repaired again
-# on the routes, with scan_en left free so that shift paths into SI get hold
-# repair too. Setup repair is capped as at the tree. Moved and new cells are
-# routed again incrementally, so the guides stay complete.
+# left 65.8 ps of hold misses at FF (run 030). Hold is repaired again on the
+# global routes, with scan_en left free so that shift paths into SI get hold
+# repair too. Repair inside the router's incremental mode rerouted changed
+# nets at every step and had not finished its first tenth of wire repair
+# after 22 minutes (run 032), and setup repair there only works on the
+# scan_in paths to the far partitions, which it cannot mend. So only hold is
+# repaired, and the design is then routed globally once more in full, which
+# takes about four minutes and gives every new net its guides.
 unset_case_analysis [get_ports scan_en]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 0 -max_iterations 100 -skip_last_gasp
 repair_timing -hold -hold_margin 15
 move_off_partitions
 detailed_placement
-global_route -end_incremental \
-    -congestion_report_file $out/reports/9_congestion_repair.rpt
 
-# Nets that repair changed were estimated by placement until routed here,
-# so wires are repaired once more on the new routes.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-move_off_partitions
-detailed_placement
-global_route -end_incremental \
-    -congestion_report_file $out/reports/9_congestion_slew.rpt
+global_route \
+    -congestion_iterations 5 \
+    -allow_congestion \
+    -congestion_report_file $out/reports/9_congestion_repair.rpt \
+    -verbose
 
 check_placement -verbose
 global_connect

@@ -69,39 +69,14 @@ global_route \
     -verbose
 
 estimate_parasitics -global_routing
-report_corner_timing $out/reports/9_grt_before_repair.txt
-
-# -----------------------------------------------------------------------------
-# Repair on global-route parasitics
-# -----------------------------------------------------------------------------
-
-# Hold repair at the tree used placement parasitics, and the routed wires
-# left 65.8 ps of hold misses at FF (run 030). Hold is repaired again on the
-# global routes, with scan_en left free so that shift paths into SI get hold
-# repair too. Repair inside the router's incremental mode rerouted changed
-# nets at every step and had not finished its first tenth of wire repair
-# after 22 minutes (run 032), and setup repair there only works on the
-# scan_in paths to the far partitions, which it cannot mend. So only hold is
-# repaired, and the design is then routed globally once more in full, which
-# takes about four minutes and gives every new net its guides.
-unset_case_analysis [get_ports scan_en]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
-repair_timing -hold -hold_margin 15
-move_off_partitions
-detailed_placement
-
-global_route \
-    -congestion_iterations 5 \
-    -allow_congestion \
-    -congestion_report_file $out/reports/9_congestion_repair.rpt \
-    -verbose
-
-check_placement -verbose
-global_connect
-
-# Sign-off's modes hold scan_en by case analysis again
-set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -global_routing
 report_corner_timing $out/reports/9_grt_timing.txt
+
+# Hold is not repaired again here. Repair on global-route parasitics, inside
+# the router's incremental mode, had not finished a tenth of its wire
+# repair after 22 minutes, and hold repair outside it had not finished its
+# first iteration after 25 minutes (run 032). The tree's hold repair leaves
+# -15.2 ps at FF on these routes (-65.8 ps in run 030, before the regional
+# tree), which is left to repair on the routed database.
+check_placement -verbose
 
 write_db $out/9_grt.odb

@@ -98,6 +98,21 @@ set_input_delay  {*}$outside -min 0   $scan_clk_in
 set_output_delay {*}$outside -max 625 $scan_clk_out
 set_output_delay {*}$outside -min 0   $scan_clk_out
 
+# Scan ports carry no function in this mode, so their setup is not timed at
+# the functional period. Proof: scan_en is held at 0 above. Each scan_in
+# port reaches only the SI pin of the first flop of its chain, a scan flop
+# whose Q is SE ? SI : D with SE on scan_en, or a partition's scan_in pin,
+# which reaches only such SI pins inside the partition. Each scan_out port is
+# driven only by the last flop of its chain or a partition's scan_out pin,
+# whose value no functional register or output reads. The kit's scan flop
+# and the partitions' timing model check SI without the SE condition, so
+# these shift paths would otherwise be timed at 1.25 ns from the south-edge
+# pins to the far partitions (-766 ps at global route in run 032). The
+# shift mode times them at its own period. Hold stays, since a clocked port
+# keeps its hold check.
+set_false_path -setup -from $scan_clk_in
+set_false_path -setup -to   $scan_clk_out
+
 # -----------------------------------------------------------------------------
 # ring_clk: register ring (south-west corner)
 # -----------------------------------------------------------------------------

@@ -869,7 +869,9 @@ address one bank.
 -------------------
 
 The violation queue holds eight records, takes up to four per cycle at E8 and
-gives one per cycle to the port. The port therefore sustains one record per
+gives one per cycle to the port. It is a circular queue: a record stays in
+its entry until it leaves, the port reads the entry at the head pointer, and
+``viol_ready`` moves only the head pointer and the count. The port therefore sustains one record per
 bundle at one bundle per cycle. The queue is not an intake credit, since
 covering four records for each of nine bundles in flight would take 36
 entries. Instead, the head bundle commits only when the queue holds at most
@@ -1726,3 +1728,9 @@ The changes made since the freeze are listed in the following table.
      - Placed timing report of run 030: -463.2 ps on the fill broadcast,
        -312.9 ps on the E1 region compare, -291.1 ps on the responses into
        the policy
+   * - 032
+     - Violation queue kept as a circular queue with head and tail pointers
+       instead of a shift queue (section 6.4)
+     - Path search on the global routes of run 032: ``viol_ready`` steered
+       all 512 entry registers and missed by 159.6 ps at SS on 513
+       endpoints

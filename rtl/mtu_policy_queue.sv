@@ -15,24 +15,29 @@ module mtu_policy_queue (
   output logic [63:0]      out_data
 );
 
-  // Shift queue, so that the port is driven straight from entry 0
+  // Circular queue. A pop moves only the head pointer, so the port's ready
+  // reaches the count and the pointer and not the 512 entry registers, as
+  // it did in the shift queue of the earlier RTL (-159.6 ps at global route
+  // in run 032). The record leaves through an eight-way choice on the head.
   logic [3:0]       count;
+  logic [2:0]       head;
+  logic [2:0]       tail;
   logic [7:0][63:0] entry;
   logic             pop;
   logic [3:0]       base;
-  logic [3:0][3:0]  position;
+  logic [3:0][2:0]  position;
   logic [3:0]       written;
 
   assign out_valid = count != 4'd0;
-  assign out_data  = entry[0];
+  assign out_data  = entry[head];
   assign pop       = out_valid & out_ready;
   assign base      = count - {3'd0, pop};
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      position[k] = base;
+      position[k] = tail;
       for (int j = 0; j < k; j++) begin
-        position[k] = position[k] + {3'd0, write_valid[j]};
+        position[k] = position[k] + {2'd0, write_valid[j]};
       end
     end
     written = {3'd0, write_valid[0]} + {3'd0, write_valid[1]} + {3'd0, write_valid[2]} + {3'd0, write_valid[3]};
@@ -67,18 +72,19 @@ module mtu_policy_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 4'd0;
+      head  <= 3'd0;
+      tail  <= 3'd0;
     end else begin
       count <= base + written;
+      head  <= head + {2'd0, pop};
+      tail  <= tail + written[2:0];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 8; e++) begin
-      if (pop) begin
-        entry[e] <= (e < 7) ? entry[(e + 1) % 8] : 64'd0;
-      end
       for (int k = 0; k < 4; k++) begin
-        if (write_valid[k] & (position[k] == 4'(e))) begin
+        if (write_valid[k] & (position[k] == 3'(e))) begin
           entry[e] <= write_record[k];
         end
       end

@@ -43,6 +43,7 @@ class Spef:
         self.names = {}
         self.ports = []
         self.delimiter = ":"
+        self.bar = False
 
     def expand(self, token):
         if token.startswith("*"):
@@ -50,6 +51,8 @@ class Spef:
             if key not in self.names:
                 raise Unreadable(f"{self.path}: {key} is not in the name map")
             token = self.names[key] + colon + rest
+        if self.bar and "|" in token:
+            raise Unreadable(f"{self.path}: hierarchical name {token}, the netlists are flat")
         return literal(token)
 
     def unit(self, keyword):
@@ -75,8 +78,14 @@ class Spef:
                     self.header.append(line.strip())
                     if keyword == "*DELIMITER":
                         self.delimiter = tokens[1]
+                    elif keyword == "*DIVIDER" and tokens[1] == "|":
+                        # sign-off writes '|', so that every '/' is part of
+                        # a flat name. The copies escape each '/' anyway and
+                        # name '/' as their divider; a '|' in a name fails.
+                        self.header[-1] = "*DIVIDER /"
+                        self.bar = True
                     elif keyword == "*DIVIDER" and tokens[1] != "/":
-                        raise Unreadable(f"{self.path}: divider {tokens[1]}, not /")
+                        raise Unreadable(f"{self.path}: divider {tokens[1]}, not / or |")
                     continue
                 if keyword == "*NAME_MAP":
                     section = "names"

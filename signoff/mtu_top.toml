@@ -83,6 +83,22 @@ from     = ["u_ring.u_status.stat_data"]
 gated_by = ["u_ring.u_stat_req_sync.stage2"]
 reason   = "the status snapshot is held from its request until the acknowledge and is taken by the ring only after the synchronized request"
 
+# Scan inputs in the functional mode. Their setup is not timed there (the
+# func SDC gives the proof), so sign-off counts them as asynchronous inputs
+# into the partitions' scan_in pins.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_bank*.scan_in"]
+modes  = ["func"]
+reason = "scan inputs carry no function in the functional mode, where scan_en holds every scan flop on its D input; the shift mode times them against clk at the shift period"
+
+# Inputs that the interface leaves unread
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rlast", "axi_rresp[0]", "axi_bresp[0]"]
+reason = "every read is one beat, so rlast is expected high and not checked, and only bit 1 of a response marks an error (Interface specification, section 2.3)"
+
 # Outputs that the interface fixes
 [[allow]]
 what   = "constant_output"

@@ -28,3 +28,7 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 030,2026-12-25,ee1fd92,mtu_top,detailed route (two passes),-0.596,-123.052,-0.066,1451,11288,,placed WNS -595.8 ps (scan_in shift paths; functional -463.2 fill_data); tree 202.0 ps skew 636.5 ps insertion SS; grt overflow 1451 hold -65.8 ps FF; drt 52557 markers after the first pass and 11288 after the second
 051,2026-12-25,working copy after f2af345 (scratch placements at 4 threads),mtu_top,place,-0.0957,-4.715,,,,,functional paths only (scan_in shift paths -596.0); fill registers per column in the spine; bank tags registered at E7; 114924 synth cells; SLVT 23.3%; goal -0.062 not met
 030,2026-12-25,2fdff07 (final stage),mtu_top,final (route with markers),-0.411,-156.592,-0.209,,11288,,flow extraction of the two-pass route: setup -410.6 ps SS hold -179.7 SS -209.1 FF; insertion 654.3 ps skew 336.4 ps SS; no GDS; 613594 fillers
+032,2026-12-25,60b1770 (RTL of bb1c0a6),mtu_top,cts,,,,,,,regional trees; insertion 580.6 ps SS 434.1 FF; skew 97.6 SS 79.8 FF; 3057 hold buffers; setup repair stuck on scan_in paths
+032,2026-12-25,60b1770 (RTL of bb1c0a6),mtu_top,route,-0.766,-164.677,-0.015,1793,,,global route; repair on global-route parasitics stopped twice (over 22 and 25 min); functional causes: scan_in to far partitions; far responses; viol_ready; trace inputs
+032,2026-12-25,60b1770 (RTL of bb1c0a6),mtu_top,detailed route (one pass),,,,,55024,,67 min at 8 threads; peak 39.3 GB; eolKeepOut and shorts on M2 to M4
+032,2026-12-25,42e5527 (checkout for signoff),mtu_top,signoff groups,-0.2135,-62.720,-0.0100,,55024,,setup SS func 1019 endpoints; hold FF 19; skew 125.0 SS; LVS 2442 shorts; IR 2.74% VDD 3.29% VSS; slew 2037 pins; rtl 301 registers differ; DRC not run

@@ -67,11 +67,14 @@ $(BANK_PLATFORM): bank-force
 
 bank-synth: $(BANK_OUT)/1_synth.v
 
+# The flow's synthesis is run serially. Under make -j, its two outputs
+# 1_2_yosys.v and 1_2_yosys.sdc each started Yosys in the same folder, and
+# the two runs broke each other's memory report (a CI run of 9c17d25).
 $(BANK_OUT)/1_synth.v: $(BANK_HASH)/synth.sha $(BANK_PLATFORM)
 	@test -n "$(BANK_RTL)" || { echo "bank-synth: no rtl/mtu_bank*.sv"; exit 1; }
 	@mkdir -p $(BANK_OUT)/logs
 	rm -rf $(BANK_OUT)/orfs
-	env TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) \
+	env TMPDIR=/tmp $(MAKE) -j1 -C $(FLOW_HOME) \
 	    DESIGN_CONFIG=$(BANK_FLOW)/config.mk WORK_HOME=$(BANK_OUT)/orfs \
 	    NUM_CORES=$(BANK_THREADS) DONT_USE_CELLS='$(BANK_DONT_USE)' synth \
 	    > $(BANK_OUT)/logs/1_synth.log 2>&1

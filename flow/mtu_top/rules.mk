@@ -58,9 +58,12 @@ TOP_OPENROAD = cd $(TOP_OUT) && env TOP_ROOT=$(TOP_ROOT) TOP_OUT=$(TOP_OUT) TOP_
 top-synth:
 	$(call top_when_changed,$(TOP_SYNTH_INPUTS),$(TOP_OUT)/1_synth.stamp)
 
+# The flow's synthesis is run serially. Under make -j, its two outputs
+# 1_2_yosys.v and 1_2_yosys.sdc each started Yosys in the same folder, and
+# the two runs broke each other's memory report (a CI run of 9c17d25).
 top-synth-run:
 	rm -rf $(TOP_OUT)/orfs
-	env TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	env TMPDIR=/tmp $(MAKE) -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_OUT)/orfs NUM_CORES=$(TOP_THREADS) \
 	    DONT_USE_CELLS='$(TOP_DONT_USE)' synth > $(TOP_OUT)/logs/1_synth.log 2>&1
 	cp $(TOP_OUT)/orfs/results/asap7/mtu_top/base/1_2_yosys.v $(TOP_OUT)/1_synth.v

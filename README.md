@@ -10,54 +10,60 @@ over one AXI4 manager. It is built in ASAP7 at 800 MHz as the top level
 `mtu_top` with eight hardened copies of the partition `mtu_bank`, each holding
 twelve SRAM macros (96 in all).
 
-![Placed top mtu_top, run 030](doc/img/mtu_top_place.png)
+![Routed top mtu_top, run 032](doc/img/mtu_top_route.png)
 
-The picture shows the placed top of run 030 by unit: the eight partitions
-in two rows facing the 119.88 um spine, the west column with intake,
-translation, bundle queue, policy and store queue, and the AXI manager in
-the east column. The routed partition of run 110 is in
-[doc/img/mtu_bank_route.png](doc/img/mtu_bank_route.png).
+The picture shows the routed top of run 032 by unit, with its clock wires
+(white) and its M7 wires (blue): the eight partitions in two rows facing the
+119.88 um spine, the west column with intake, translation, bundle queue,
+policy and store queue, and the AXI manager in the east column. The placed
+top is in [doc/img/mtu_top_place.png](doc/img/mtu_top_place.png), the routed
+partition of run 110 in [doc/img/mtu_bank_route.png](doc/img/mtu_bank_route.png).
 
 **The design is not signed off.** The partition is routed, filled, streamed
-and through a full `signoff run`, recorded in runs/signoff.csv. The top is
-placed with the routable spine and routed in two passes of the detailed
-router, which left 11,288 markers; its GDS and sign-off run are not
-finished.
+and through a full `signoff run`, recorded in runs/signoff.csv. The top of
+run 032 is routed with one pass of the detailed router, which left 55,024
+markers, streamed to GDS and judged by `signoff run` group by group, with
+the drop analysis and LVS but without DRC; it misses setup by 213.5 ps at
+SS, and its route has shorts.
 
 ## Targets and results
 
 The figures below come from the runs named in the table; runs/ holds the
 table of runs and their records. The partition figures are from run 111
-(flow of 91550be, RTL of 97c96fd), recorded by run 112. The top's routed
-figures are from run 030, built with the flow of ee1fd92 (detailed routing
-capped as 08375fb allows) from the RTL of 97c96fd. The top's clock-tree
-script (84cba6b, trial 031) and the RTL (bb1c0a6, run 051) were changed
-after that run, so the next top run starts again from synthesis. The bench figures are from bb1c0a6 and its testbench of e1737c7. Figures that rest
-on placement parasitics, ideal clocks or the typical-only fakeram timing
-views are estimates.
+(flow of 91550be, RTL of 97c96fd), recorded by run 112. The top's figures
+are from run 032: RTL of bb1c0a6, flow of 60b1770 with the detailed router
+capped at one pass, and `signoff run` from a checkout of 42e5527 (the same
+RTL and flow, with the functional SDC's scan-port exception) with the
+sign-off configuration of the commit that records them. The RTL changed
+after that run in 0b6295c (a circular violation queue), which no layout has
+yet. The bench, coverage and mutant figures are from 0b6295c. Figures that
+rest on placement parasitics, ideal clocks or the typical-only fakeram
+timing views are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Lookup rate | at least 2.0 per cycle | 2.000 | bench `workload`, bb1c0a6 |
-| Hit latency | at most 9 cycles | 8 in `workload`; worst qualifying hit 9 over all runs | bench, bb1c0a6 |
+| Lookup rate | at least 2.0 per cycle | 2.000 | bench `workload`, 0b6295c |
+| Hit latency | at most 9 cycles | 8 in `workload`; worst qualifying hit 9 over all runs | bench, 0b6295c |
 | Two stores per bundle | 2.0 lookups per cycle | 1.000, open | bench `two_stores`, run 201 |
 | clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +30.6 ps routed, extracted parasitics | run 111 |
-| clk, top | as above | functional paths -95.7 ps placed with the RTL of bb1c0a6 (estimate, goal -62 ps), open; run 030 (earlier RTL) -463.2 ps placed, -619.0 ps at global route, -410.6 ps on the route with markers left (flow extraction) | runs 051, 030 |
-| Hold at SS and FF | no violation | partition +6.5 ps at FF, routed; top -65.8 ps at FF at global route, -209.1 ps on the route with markers left (flow extraction), open | runs 111, 030 |
-| Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 636.5 ps in run 030, open; 583.8 ps in trial 031 before repair (estimate) | runs 111, 030, 031 |
-| Skew | at most 100 ps | partition 45.0 ps at SS; top 202.0 ps in run 030, open; 78.8 ps at SS and 61.2 ps at FF in trial 031 before repair (estimate) | runs 111, 030, 031 |
-| SLVT share | at most 32% of cells | partition 24.2% routed; top 21.6% placed (run 030), 23.3% (run 051) | runs 111, 030, 051 |
-| Partition utilization | 53% | 53.0% | run 111 |
-| Top channels | at most 12 um | 10.31 um | run 030 |
-| Top outline | 2:1 | 815.40 x 407.70 um, spine 119.88 um | run 030 |
-| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, global route overflow 1,451, detailed routing stopped after two passes with markers left | runs 111, 030 |
-| Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top not run on a routed grid | run 111 |
-| DRC, LVS | no class beyond a stock block's | partition clean (0 router markers, `signoff` DRC and LVS pass); top 11,288 router markers after two passes, no GDS | runs 111, 030 |
+| clk, top | as above | -213.5 ps at SS on the routed top (`signoff`, functional mode, 1,019 endpoints), open; -95.7 ps placed (goal -62 ps) | runs 032, 051 |
+| Hold at SS and FF | no violation | partition +6.5 ps at FF; top -10.0 ps at FF and -1.6 ps at TT (`signoff`), open | runs 111, 032 |
+| Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 514.4 ps at SS (flow extraction) | runs 111, 032 |
+| Skew | at most 100 ps | partition 45.0 ps at SS; top 125.0 ps at SS, 103.2 ps at TT, 94.2 ps at FF (flow extraction), open | runs 111, 032 |
+| SLVT share | at most 32% of cells | partition 24.2% routed; 24.5% of 318,305 cells of the routed top with eight partition copies (`vt_share.py`) | runs 111, 032 |
+| Partition utilization | 53% | 53.0% | runs 111, 032 |
+| Top channels | at most 12 um | 10.31 um (`check_top_floorplan.py` on the final database) | run 032 |
+| Top outline | 2:1 | 815.40 x 407.70 um, spine 119.88 um | run 032 |
+| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, global route overflow 1,793, one pass of the detailed router with 55,024 markers left | runs 111, 032 |
+| Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 2.74% VDD, 3.29% VSS at the bumps, open | runs 111, 032 |
+| DRC, LVS | no class beyond a stock block's | partition clean; top LVS 2,442 shorts, DRC not run, open | runs 111, 032 |
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
-| Top cells | 17,000 planned, limit 34,000 | 114,924 in synthesis (RTL of bb1c0a6), open | run 051 |
-| Coverage | 90% of lines and branches | 99.6% and 99.3% (run without `two_stores`), open | bench, bb1c0a6 |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (run without `two_stores`), open | bench, e1737c7 |
-| Gate-level runs of the partition | every bench run on the netlists | 22 of 24 (both netlists, all but `two_stores`) | run 113 |
+| Top cells | 17,000 planned, limit 34,000 | 114,924 in synthesis, 101,570 without buffers and ties, open | runs 051, 032 |
+| Coverage | 90% of lines and branches | 99.6% and 99.3% (run without `two_stores`), open | bench, 0b6295c |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (run without `two_stores`), open | bench, 0b6295c |
+| Gate-level runs | every bench run on the netlists | partition 22 of 24, top 22 of 24, each on the synthesized and the final netlist: all but `two_stores` | runs 113, 032 |
+| Scan chains | every chain shifts its length | 44 top chains (36,366 flops, longest 1,082) and 4 partition chains (735 each) on the final netlists (`scan_shift.py`) | run 032 |
+| Reset | no control output unknown after reset | 64 outputs known from cycle 4 on the final netlists (`reset_xcheck.py`) | run 032 |
 
 ## Closed and open
 
@@ -75,9 +81,13 @@ Closed at this commit:
 - Partition flow to GDS and its full `signoff run`, recorded in
   runs/signoff.csv. It fails only on the items that `two_stores` holds open
   (bench, coverage, mutants, gate-level runs).
-- Top floorplan with a spine wide enough to route globally (overflow 1,451
-  against 794,434 at 40 um), flow through global routing, and the own
-  checks with their failing cases.
+- Top floorplan with a spine wide enough to route globally, the regional
+  clock tree (insertion 514.4 ps at SS), and the top flow through one pass
+  of detailed routing, fill and GDS (run 032).
+- Top checks that pass on run 032 in `signoff`: design, equiv, structure,
+  crossings, placement, macros, grid, antenna, power, parasitics and
+  corners; and the own checks of the top floorplan, SLVT share, scan shift
+  of all 48 chains, the four-state reset and the drop-analysis feed points.
 
 Open, with their rows in signoff/pending where `signoff` judges them, and
 under keys without a colon for the project's own checks:
@@ -86,29 +96,35 @@ under keys without a colon for the project's own checks:
   cycles (second review case 3). Because that run fails, the coverage,
   mutant and gate-level checks refuse to judge, and the figures above come
   from a copy of the configuration without it.
-- Top timing misses by 95.7 ps on functional paths in placement with the
-  RTL of bb1c0a6 (run 051): responses of the far partitions into the commit
-  decision, the head selects and the E1 region compare.
+- Top setup misses by 213.5 ps at SS on the routed top (95.7 ps placed,
+  goal 62 ps): the responses of the far partitions into the commit decision
+  and the bundle slots, the trace inputs into the intake's plan and the
+  translation into the crossbar queues (run 032). The violation queue's
+  ready, which missed by 159.6 ps at global route, is fixed in the RTL of
+  0b6295c, not yet laid out.
+- Top hold misses by 10.0 ps at FF on 19 endpoints: the flow repairs hold
+  only at the tree, since repair on global-route parasitics did not finish
+  at this size (run 032), and has no repair on the routed database yet.
+- Top skew is 125.0 ps at SS on the routes against 97.6 ps estimated at the
+  tree: the partition branches' delay buffers overshoot once routed.
+- Top slew: 2,037 pins over 0.32 ns at SS; wires are not repaired after
+  placement.
+- The top's route is not clean: one pass of the detailed router left 55,024
+  markers, and LVS finds 2,442 shorts. DRC was not run on the top.
+- Top static drop is 2.74% on VDD and 3.29% on VSS, against 1.8%, worst in
+  the north-east partition.
+- The top's `rtl` check finds 301 registers whose next state differs from
+  the RTL in the proof, all near the rule table's writes bit; the cause is
+  not yet known, and the gate-level bench passes.
 - The top is far over its planned size (specification, section 12).
-- The top's clock tree of run 030 missed insertion (636.5 ps) and skew
-  (202.0 ps). The tree script now builds a tree per region and balances the
-  partition branches, which gave 583.8 ps and 78.8 ps before repair in trial
-  031, not yet routed.
-- The top's detailed routing did not finish in this session: each pass of
-  the router takes about an hour at 8 threads, and two passes left 11,288
-  markers, mostly end-of-line keep-outs, shorts and spacing on M2 to M4
-  (run 030).
-  The top therefore has no final database, GDS, IR run, DRC, LVS or full
-  `signoff run`, and `make signoff` has not been run through. Hold at FF
-  was -65.8 ps at global route, and the flow has no post-route hold repair
-  yet.
+- The partition's recorded run is on RTL files that changed since, which
+  fails the top's `levels` check.
 - Partition hold at FF is +6.5 ps, below the margin of about 5 ps by which
   hold inside a block can read worse in flat timing.
-- The project's own checks (flat timing, insertion and skew across the
-  hierarchy, top floorplan, SLVT share, scan shift, four-state reset) have
-  run only on placed or partly routed netlists; each is seen to
-  fail on its bad input in tests/cases/ (`make check-own-fail`, `make
-  check-sim-fail`).
+- `make signoff` has not been run through from a clean checkout, and no
+  whole `signoff run` of the top was made: run 032 ran the checks in groups
+  side by side, and the `clocks`, `sdc`, `constrained`, `exceptions` and
+  `routing` checks FLATNOTE
 
 ## Use
 

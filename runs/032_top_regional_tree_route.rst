@@ -163,6 +163,12 @@ its own pending row, written for the earlier state, is listed as passing:
    OPEN  electrical   7 of 13 items passed
            fail slew/func/SS: 2037 pins over; worst u_axi/u_reset_sync/_4_/B 3.733 ns (at most 0.32)
    FAIL  gatesim      22 of 25 items passed   (two_stores on both netlists)
+   PASS  sdc, constrained, exceptions
+   (routing: not finished after an hour and a half; it reads the route tile by
+    tile, and its first two tiles reported 1,481 and 1,486 markers)
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/TT: 159.36 ps (at most 60), fill_error[7]$_SDFF_PN0_/CLK; 2 of 12857 pins over
+   figures: clock_latency_ns=0.4659 clock_skew_ns=0.0710 port_skew_ns=0.0383 excepted_endpoints=8358
    figures: power_mw=548.89 (macros 518.16)
 
 With the two configuration entries of 3ae0c72 (the scan inputs as static

@@ -16,7 +16,7 @@ The picture shows the routed top of run 032 by unit, with its clock wires
 (white) and its M7 wires (blue): the eight partitions in two rows facing the
 119.88 um spine, the west column with intake, translation, bundle queue,
 policy and store queue, and the AXI manager in the east column. The placed
-top is in [doc/img/mtu_top_place.png](doc/img/mtu_top_place.png), the routed
+top of run 030 is in [doc/img/mtu_top_place.png](doc/img/mtu_top_place.png), the routed
 partition of run 110 in [doc/img/mtu_bank_route.png](doc/img/mtu_bank_route.png).
 
 **The design is not signed off.** The partition is routed, filled, streamed
@@ -71,7 +71,8 @@ Closed at this commit:
 - Specification, interface, design review and integration documents (doc/).
 - RTL of both levels, frozen from commit 97c96fd (specification, section
   13.3). Later RTL changes name their reason from a report, a review or a
-  failing test (bb1c0a6: the placed timing report of run 030).
+  failing test (bb1c0a6: the placed timing report of run 030; 0b6295c: the
+  path search on the global routes of run 032).
 - Murphi models of the bank and L2 messages and of the commit pipeline, both
   passing, each rule shown necessary by a run without it (`make model`).
 - Python reference model with its unit tests.
@@ -85,8 +86,8 @@ Closed at this commit:
   clock tree (insertion 514.4 ps at SS), and the top flow through one pass
   of detailed routing, fill and GDS (run 032).
 - Top checks that pass on run 032 in `signoff`: design, equiv, structure,
-  crossings, placement, macros, grid, antenna, power, parasitics and
-  corners; and the own checks of the top floorplan, SLVT share, scan shift
+  crossings, placement, macros, grid, antenna, power, parasitics, corners,
+  sdc, constrained and exceptions; and the own checks of the top floorplan, SLVT share, scan shift
   of all 48 chains, the four-state reset and the drop-analysis feed points.
 
 Open, with their rows in signoff/pending where `signoff` judges them, and
@@ -108,7 +109,8 @@ under keys without a colon for the project's own checks:
 - Top skew is 125.0 ps at SS on the routes against 97.6 ps estimated at the
   tree: the partition branches' delay buffers overshoot once routed.
 - Top slew: 2,037 pins over 0.32 ns at SS; wires are not repaired after
-  placement.
+  placement. Two register clock pins see 159.4 ps of clock slew at TT
+  against 60 ps.
 - The top's route is not clean: one pass of the detailed router left 55,024
   markers, and LVS finds 2,442 shorts. DRC was not run on the top.
 - Top static drop is 2.74% on VDD and 3.29% on VSS, against 1.8%, worst in
@@ -123,8 +125,9 @@ under keys without a colon for the project's own checks:
   hold inside a block can read worse in flat timing.
 - `make signoff` has not been run through from a clean checkout, and no
   whole `signoff run` of the top was made: run 032 ran the checks in groups
-  side by side, and the `clocks`, `sdc`, `constrained`, `exceptions` and
-  `routing` checks FLATNOTE
+  side by side, without DRC, and its `routing` check, which reads the route
+  tile by tile, had reported spacing markers in its first tiles but had not
+  finished after an hour and a half when the session's records were closed.
 
 ## Use
 
@@ -137,15 +140,17 @@ on `mtu_top`, the partition flow through placement with
 `scripts/check_floorplan.py`, the top's synthesis, and `signoff run --early`
 on both levels. CI calls it as `make -j 4 ci`, so the top's synthesis, which
 reads views of the partition written once its pins and grid are placed, runs
-beside the partition's placement. It took 24.8 minutes on a clean
-checkout of commit 0f6b2fb, with an empty HOME, while the top's detailed
-routing ran at 8 threads. Mutants are not in CI, because
+beside the partition's placement. It took 19.3 minutes on a clean
+checkout of commit 9a9a1d6, with an empty HOME, while the top's sign-off
+checks ran beside it. Mutants are not in CI, because
 their check refuses while `two_stores` fails and a run takes about 30
 minutes.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on `mtu_bank`
 and `mtu_top`, and runs the project's own checks, and fails if any of them
-fails. It takes hours and runs outside CI. Other targets: `make model`
+fails. It takes hours and runs outside CI. The top's detailed router runs to
+its own limit unless `TOP_DRT_ITERATIONS=N` caps it after pass N (counted
+from 0); run 032 used `TOP_DRT_ITERATIONS=0`, one pass of 67 minutes. Other targets: `make model`
 (Murphi models, outside CI), `make bank-final`, `make views`, `make
 top-place`, `make check-own` and the failing demonstrations of the own
 checks, `make check-own-fail` and `make check-sim-fail`.

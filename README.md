@@ -33,8 +33,9 @@ table of runs and their records. The partition figures are from run 111
 (flow of 91550be, RTL of 97c96fd), recorded by run 112. The top's figures
 are from run 032: RTL of bb1c0a6, flow of 60b1770 with the detailed router
 capped at one pass, and `signoff run` from a checkout of 42e5527 (the same
-RTL and flow, with the functional SDC's scan-port exception) with the
-sign-off configuration of the commit that records them. The RTL changed
+RTL and flow, with the functional SDC's scan-port exception) and its
+sign-off configuration; structure and crossings were run again with the
+configuration of 3ae0c72. The RTL changed
 after that run in 0b6295c (a circular violation queue), which no layout has
 yet. The bench, coverage and mutant figures are from 0b6295c. Figures that
 rest on placement parasitics, ideal clocks or the typical-only fakeram

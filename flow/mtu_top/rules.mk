@@ -151,12 +151,9 @@ top-10_trim:
 top-10_trim-run:
 	$(TOP_OPENROAD) $(TOP_FLOW)/trim.tcl > $(TOP_OUT)/logs/10_trim.log 2>&1
 	$(TOP_OPENROAD) $(TOP_FLOW)/trim_apply.tcl > $(TOP_OUT)/logs/10_trim_apply.log 2>&1
-$(eval $(call top_stage,11_final,final.tcl,$(TOP_OUT)/10_trim.odb $(TOP_BANK_LIB_TT)))
 
-# Repair with new cells on the routed database, and its detailed route. They
-# are not yet part of top-final: in both trials of run 036 the router stopped
-# at a register pin without an access point (DRT-1231) and then ran out of
-# memory, and the repeated route of eco_route.sh has not yet been run.
+# Repair with new cells on the routed database, and its detailed route,
+# which eco_route.sh starts again in a new session after each DRT-1231.
 $(eval $(call top_stage_extracted,10_eco,eco.tcl,10_trim,$(TOP_BANK_LIB_SS) $(TOP_BANK_LIB_TT) $(TOP_BANK_LIB_FF)))
 
 .PHONY: top-10_eco_route top-10_eco_route-run
@@ -172,6 +169,8 @@ top-10_eco_route-run:
 top-10_drt top-10_eco_route: TOP_STAMP_EXTRA = passes=$(TOP_DRT_ITERATIONS) threads=$(TOP_DRT_THREADS)
 top-10_drt-run top-10_eco_route-run: TOP_THREADS = $(TOP_DRT_THREADS)
 
+$(eval $(call top_stage,11_final,final.tcl,$(TOP_OUT)/10_eco.odb $(TOP_BANK_LIB_TT)))
+
 .PHONY: top-cts top-route top-final top-gds top-gds-run top-final-image top-final-image-run
 
 top-cts: top-place
@@ -181,6 +180,8 @@ top-route: top-cts
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-9_grt
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-10_drt
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-10_trim
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-10_eco
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-10_eco_route
 
 top-final: top-route
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-11_final

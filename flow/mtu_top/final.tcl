@@ -32,6 +32,37 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # -----------------------------------------------------------------------------
+# Bump landing pads
+# -----------------------------------------------------------------------------
+
+# The grid stage draws a 16 um pad on M9 at each bump, but M9 allows 2 um at
+# most (M9.W.5 of the kit's deck, 206 markers in run 038). The pads are
+# removed here rather than in the grid stage, whose change would route the
+# whole top again. The bumps stay in bumps.txt, on the 2 um M9 straps where
+# the drop analysis feeds them.
+set m9        [[ord::get_db_tech] findLayer M9]
+# The technology LEF gives M9 no MAXWIDTH, so the deck's limit is set here.
+set max_width [expr {round(2.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set removed   0
+foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+            if {min([$box getDX], [$box getDY]) <= $max_width} continue
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+    }
+}
+set channel [open $out/bumps.txt]
+set bumps [llength [split [string trim [read $channel]] \n]]
+close $channel
+puts "final: $removed bump pads removed from M9, $bumps bumps"
+if {$removed != $bumps} {
+    error "final: $removed pads removed, not one for each bump of bumps.txt"
+}
+
+# -----------------------------------------------------------------------------
 # Filler and supplies
 # -----------------------------------------------------------------------------
 

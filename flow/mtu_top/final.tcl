@@ -52,6 +52,11 @@ foreach net_name {VDD VSS} {
             odb::dbSBox_destroy $box
             incr removed
         }
+        # The pads have a wire of their own, which the DEF writer would
+        # otherwise write as an empty ROUTED statement.
+        if {[llength [$swire getWires]] == 0} {
+            odb::dbSWire_destroy $swire
+        }
     }
 }
 set channel [open $out/bumps.txt]

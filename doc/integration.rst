@@ -108,7 +108,10 @@ clock.
 ========
 
 The supply nets are ``VDD`` and ``VSS``. They are fed from a bump array on
-M9 over the M8 and M9 meshes of the macro. The static drop may be at most
+M9 over the M8 and M9 meshes of the macro. The 448 bump positions, at the
+centres of the 2 um M9 straps, are listed in build/mtu_top/bumps.txt. The
+macro carries no landing pads, so the chip level draws them above M9. The
+static drop may be at most
 2.5% of the supply from the bumps to any cell. Of this, 1.8% is allotted to
 the top level of the engine and 0.7% to each partition. Any drop ahead of the
 bumps is outside that budget. The drop is computed with 3.0 mW for each

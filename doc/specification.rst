@@ -1359,8 +1359,10 @@ repeats the rails and straps over its logic, joins the partition supply
 pins with M7 straps, and carries M8 and M9 meshes fed from a bump array on
 M9.
 
-The bumps are 16 x 16 um pads centred on the M9 straps. The straps are
-2 um wide, the widest that the layer allows, and alternate between ``VDD``
+The bumps are 16 x 16 um and centred on the M9 straps. Their landing
+pads are left to the chip level, because a 16 um pad on M9 breaks the
+layer's 2 um width limit (run 038). The straps are 2 um wide, the widest
+that the layer allows, and alternate between ``VDD``
 and ``VSS`` every 25 um, the first ``VDD`` strap at x = 20.84 um and the
 first ``VSS`` strap at x = 45.84 um. Each net therefore has a bump column
 every 50 um. Along a strap the bumps stand 25 um apart from y = 35 um, which

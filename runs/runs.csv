@@ -56,3 +56,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 037,2026-12-26,ebac137 (RTL of fedb50e),mtu_top,trim (flavour swaps),-0.0365,-0.0365,,,,17656,skew 104.2 to 85.0 ps at SS (snapshot gate root buffer SLVT to RVT); 70 setup swaps; SLVT 25.6% of 135161 cells; the first version lost the wires of 124 nets
 037,2026-12-26,ebac137 (RTL of fedb50e),mtu_top,final,-0.0455,-0.0455,-0.0248,,0,17656,flow extraction: hold -14.4 TT -24.8 FF; insertion 544.3 ps SS; skew 85.0 SS 74.0 TT 68.8 FF; GDS written
 037,2026-12-26,ebac137 (RTL of fedb50e),mtu_top,signoff (groups),-0.0324,-0.0324,-0.0248,,,17656,checkout of ebac137; lvs clean; design structure equiv crossings rtl placement grid parasitics corners pass; slew 1752 pins SS; power and ir (1.67%) on the first final; routing and drc not ended
+038,2026-12-26,ae8fa25 (RTL of fedb50e),mtu_top,repair on the routes and its route,-0.0015,-0.0038,0.0089,,0,,repair of run 037 (184 slew and 248 hold buffers); router passes 3851 191 103 2 0 markers in 66 min at 12 threads; peak 43.0 GB; no DRT-1231
+038,2026-12-26,ae8fa25 (RTL of fedb50e),mtu_top,final,-0.0015,-0.0038,0.0089,,0,,flow extraction: hold +17.8 TT +32.0 SS; insertion 544.3 ps SS; skew 85.0 SS 74.0 TT 68.8 FF; GDS written
+038,2026-12-26,ae8fa25 (RTL of fedb50e),mtu_top,signoff (groups),0.0086,0,0.0089,,206,,checkout of ae8fa25; slack passes; lvs clean; slew 1389 pins SS; drc M9.W.5 at 206 bump pads on 673 of 3362 windows; own checks all pass (flat setup +8.6 hold +1.7 FF)

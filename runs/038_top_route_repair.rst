@@ -111,11 +111,8 @@ Slew
 ----
 
 The repair stage mended 148 nets, yet 1,389 pins stay over the limit at
-SS. Their worst nets are the 58 outputs of the store queue's drain
-request, each driven by a BUFx2 and running about 320 um along the spine
-to the eight crossbar queues (``drain_request[28]``: 108 fF of wire, 16
-loads). A scratch session on the final database with the final SPEF
-showed that ``repair_design`` does not judge slew from the SPEF:
+SS. A scratch session on the final database with the final SPEF showed
+that ``repair_design`` passes over them:
 
 .. code-block:: text
 
@@ -126,10 +123,46 @@ showed that ``repair_design`` does not judge slew from the SPEF:
 
 With ``estimate_parasitics -placement`` ahead of it, STA counted 789
 pins, and ``repair_design`` found 25 slew violations and left 753, also
-with ``-max_wire_length 250`` (47 long wires, 135 buffers). Why the
-resizer passes over the drain request nets is not yet known. The nets
-are not dont-touch, and their drivers are plain buffers inside
-``u_store_queue``.
+with ``-max_wire_length 250`` (47 long wires, 135 buffers). A count of
+the violating pins by the driver of their net, from the final netlist,
+gives the cause:
+
+=======================================================  ====  =====
+Nets                                                     Nets  Pins
+=======================================================  ====  =====
+Behind tie cells (buffers that synthesis put after a      26    558
+TIEHI or TIELO for the constant fields of wide buses,
+such as the store queue's 58-bit drain request, which
+runs about 320 um along the spine to eight queues)
+Scan-enable tree (held at 0 by the functional mode's      29    689
+case analysis)
+Gates fed by the nets above, partition outputs, others    47    142
+=======================================================  ====  =====
+
+``repair_design`` skips a driver whose value is constant, which both of
+the first two kinds are in the flow's session. ``drain_request[28]``, for
+example, is one of eight outputs of a BUFx2 group behind one TIELOx1,
+with 108 fF of wire and 16 loads. The repair stage was changed
+accordingly: it removes the buffers behind tie cells, except those that
+drive a port, gives each load a tie cell of its own next to it
+(``repair_tie_fanout``), and lifts the case analysis of ``scan_en`` and
+``scan_mode`` while ``repair_design`` runs. Run on the trimmed database
+of run 037, the changed stage gave:
+
+.. code-block:: text
+
+   eco: 209 of 259 buffers behind tie cells removed
+   [INFO RSZ-0042] Inserted 612 tie TIELOx1_ASAP7_75t_L instances.
+   [INFO RSZ-0042] Inserted 95 tie TIEHIx1_ASAP7_75t_L instances.
+   [INFO RSZ-0034] Found 205 slew violations.
+   [INFO RSZ-0038] Inserted 235 buffers in 202 nets.
+   eco: 1206 instances new, moved or resized; 1636 nets touched, 446 wires removed
+
+Its first trial passed the buffer names to ``remove_buffers`` as one
+list, which the command took for one unknown name; it then began to
+remove every buffer and stopped with GRT-0703, so the stage now removes
+them by odb. The route of the changed repair, and the final stage and
+sign-off after it, have not yet been run.
 
 Own checks
 ----------

@@ -81,10 +81,53 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Slew and capacitance on the extracted wires first, then hold at every
-# corner with the tree stage's 10 ps margin, then setup on the worst path
-# of each endpoint.
+# repair_design passes over nets whose value is constant, and two kinds
+# held 1,389 pins over the slew limit at SS in run 038: the scan-enable
+# tree, constant under the mode's case analysis, and the buffers that
+# synthesis put behind tie cells for the constant fields of wide buses,
+# which run along the whole spine. The buffers behind tie cells are
+# removed, so that each load gets a tie cell of its own next to it, and
+# the case analysis is lifted while slew is repaired.
+set tie_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            lappend tie_buffers [$inst getName]
+            break
+        }
+    }
+}
+# A buffer that drives a port keeps it, since the port needs a driver of
+# its own at the edge.
+set removed 0
+foreach name $tie_buffers {
+    set buffer [$block findInst $name]
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [$output getBTerms]] > 0} continue
+    incr removed
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+puts "eco: $removed of [llength $tie_buffers] buffers behind tie cells removed"
+foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    repair_tie_fanout -separation 1 [lindex [get_lib_pins */$port] 0]
+}
+
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Hold at every corner with the tree stage's 10 ps margin, then setup on
+# the worst path of each endpoint.
 repair_timing -hold -hold_margin 10
 repair_timing -setup -repair_tns 0 -max_iterations 100 -skip_last_gasp
 

@@ -147,7 +147,7 @@ accordingly: it removes the buffers behind tie cells, except those that
 drive a port, gives each load a tie cell of its own next to it
 (``repair_tie_fanout``), and lifts the case analysis of ``scan_en`` and
 ``scan_mode`` while ``repair_design`` runs. Run on the trimmed database
-of run 037, the changed stage gave:
+of run 037 (run 040), the changed stage gave:
 
 .. code-block:: text
 

@@ -10,44 +10,43 @@ over one AXI4 manager. It is built in ASAP7 at 800 MHz as the top level
 `mtu_top` with eight hardened copies of the partition `mtu_bank`, each holding
 twelve SRAM macros (96 in all).
 
-![Routed top mtu_top, run 037](doc/img/mtu_top_route.png)
+![Routed top mtu_top, run 038](doc/img/mtu_top_route.png)
 
-The picture shows the routed top of run 037 by unit, with its clock wires
+The picture shows the routed top of run 038 by unit, with its clock wires
 (white) and its M7 wires (blue): the eight partitions in two rows facing the
 119.88 um spine, the west column with intake, translation, bundle queue,
 policy and store queue, and the AXI manager in the east column. The placed
-top of run 036, whose placement run 037 routes, is in
+top of run 036, whose placement runs 037 and 038 route, is in
 [doc/img/mtu_top_place.png](doc/img/mtu_top_place.png), the routed
 partition of run 110 in [doc/img/mtu_bank_route.png](doc/img/mtu_bank_route.png).
 
 **The design is not signed off.** The partition is routed, filled, streamed
 and through a full `signoff run`, recorded in runs/signoff.csv. The top of
-run 037 (RTL of fedb50e, flow of ebac137) is routed to the detailed
-router's end with no marker, after five passes in 2 hours 26 minutes, and
-a trim stage then swaps threshold flavours on the routes, which narrows the
-skew from 104.2 to 85.0 ps at SS. The flow's extraction of the final
-database misses setup at SS by 45.5 ps on one endpoint, and hold by
-14.4 ps at TT and 24.8 ps at FF, because hold, slew and the last setup
-path need new cells, which the repair stage on the routes adds; that
-stage's repair (`top-10_eco`) ran on run 037, but its router
-(`top-10_eco_route`) ran out of memory beside the sign-off runs.
-`signoff run` in groups on that database finds no open or short in LVS
-and passes design, equiv, rtl, structure, crossings, placement, grid,
-macros, parasitics, corners, clocks, sdc, constrained and exceptions. It
-misses setup by 32.4 ps on one endpoint at SS, hold by 24.8 ps at FF on
-five, and the slew limit on 1,752 pins. Its routing check and the top's
-DRC had not ended when this was written.
+run 038 (RTL of fedb50e, flow of ae8fa25) is routed to the detailed
+router's end with no marker, trimmed in threshold flavour on the routes,
+repaired on the extracted routes with 184 slew and 248 hold buffers, and
+routed again to the router's end. `signoff run` in groups on it passes
+slack in both modes at every corner (setup +8.6 ps at SS, hold +8.9 ps at
+FF), routing, lvs, design, equiv, rtl, structure, crossings, placement,
+grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions,
+power and ir, and every own check of the project passes, flat timing
+across the hierarchy included. The top misses the slew limit on 1,389
+pins, on constant nets that the repair stage skipped, and its DRC finds
+one rule beyond a stock block's, the 2 um width limit of M9 at the 16 um
+bump landing pads. The final stage now removes the pads (run 039, flow
+of c622560), whose lvs, grid, power and ir pass; its DRC had not ended
+when this was written.
 
 ## Targets and results
 
 The figures below come from the runs named in the table; runs/ holds the
 table of runs and their records. The partition figures are from run 111
 (flow of 91550be, RTL of 97c96fd), recorded by run 112. The top's sign-off
-figures are from run 037 (RTL of fedb50e, flow of ebac137), judged by
-`signoff run` in groups from a checkout of ebac137; its power and ir
-figures come from the same run's first final database, which lacked the
-wires of 124 nets (run 037's record). The top's own checks ran on run 037
-from the same checkout. The bench, coverage and mutant figures
+figures are from run 038 (RTL of fedb50e, flow of ae8fa25), judged by
+`signoff run` in groups from a checkout of ae8fa25, and its own checks ran
+from the same checkout on the sign-off netlists and SPEFs. Run 039 is the
+same database with the M9 bump pads removed by the final stage (flow of
+82ed219). The bench, coverage and mutant figures
 are from fedb50e. Figures that rest on placement parasitics, ideal clocks
 or the typical-only fakeram timing views are estimates.
 
@@ -57,25 +56,25 @@ or the typical-only fakeram timing views are estimates.
 | Hit latency | at most 9 cycles | 8 in `workload`; worst qualifying hit 9 over all runs | bench, fedb50e |
 | Two stores per bundle | 2.0 lookups per cycle | 1.000, open | bench `two_stores`, run 201 |
 | clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +30.6 ps routed, extracted parasitics | run 111 |
-| clk, top | as above | -32.4 ps at SS on 1 endpoint (TNS -0.03 ns), functional mode, from `trace_data[0]` (`signoff`, run 037); -25.1 ps in flat timing across the hierarchy (`flat_sta.py`), open | run 037 |
-| Hold at SS and FF | no violation | partition +6.5 ps at FF; top -24.8 ps at FF on 5 endpoints and -14.4 ps at TT on 1 (`signoff`, run 037; run 035: 72 and 37 endpoints), open | runs 111, 037 |
-| Slew | Liberty's limit (0.32 ns) | partition clean; top 1,752 pins over at SS (`signoff`, run 037; run 035: 2,153), open | runs 111, 037 |
-| Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 536.1 ps at SS, 432.8 ps at TT, 380.3 ps at FF over 35,536 registers and 96 macros, partitions included (`flat_sta.py`) | runs 111, 037 |
-| Skew | at most 100 ps | partition 45.0 ps at SS; top 76.9 ps at SS, 66.7 ps at TT, 63.8 ps at FF across the hierarchy (`flat_sta.py`) after the flavour trim (104.2 ps at SS before it, flow's extraction) | runs 111, 037 |
-| SLVT share | at most 32% of cells | partition 24.2% routed; top 25.6% of its own 135,161 cells; 24.8% of 316,644 cells of the routed top with eight partition copies (`vt_share.py`) | runs 111, 037 |
-| Partition utilization | 53% | 53.0% (`check_top_floorplan.py`) | runs 111, 037 |
-| Top channels | at most 12 um | 10.31 um (`check_top_floorplan.py` on the final database) | run 037 |
-| Top outline | 2:1 | 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 037 |
-| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, detailed route to the router's end with no marker (run 037); `signoff`'s routing check not ended (129 markers in its first six strips), open | runs 111, 037 |
-| Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.67% on the worse rail with 549.6 mW, 518.1 mW of it in the partitions (`signoff`) | runs 111, 037 |
-| DRC, LVS | no class beyond a stock block's | partition clean; top LVS clean (`signoff`, run 037; run 036: 2,258 shorts), DRC not ended, open | runs 111, 037 |
+| clk, top | as above | +8.6 ps at SS (`signoff`, run 038; run 037: -32.4 ps); +8.6 ps in flat timing across the hierarchy (`flat_sta.py`) | run 038 |
+| Hold at SS and FF | no violation | partition +6.5 ps at FF; top +8.9 ps at FF, +17.8 ps at TT, +32.0 ps at SS (`signoff`, run 038; run 037: -24.8 ps at FF); +1.7 ps at FF in flat timing (`flat_sta.py`) | runs 111, 038 |
+| Slew | Liberty's limit (0.32 ns) | partition clean; top 1,389 pins over at SS, worst 1.81 ns on the store queue's drain request nets (`signoff`, run 038; run 037: 1,752), open | runs 111, 038 |
+| Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 536.1 ps at SS, 434.3 ps at TT, 381.7 ps at FF over 35,536 registers and 96 macros, partitions included (`flat_sta.py`) | runs 111, 038 |
+| Skew | at most 100 ps | partition 45.0 ps at SS; top 76.9 ps at SS, 68.2 ps at TT, 65.2 ps at FF across the hierarchy (`flat_sta.py`) after the flavour trim (104.2 ps at SS before it, flow's extraction) | runs 111, 038 |
+| SLVT share | at most 32% of cells | partition 24.2% routed; top 25.5% of its own 135,580 cells; 24.8% of 317,076 cells of the routed top with eight partition copies (`vt_share.py`) | runs 111, 038 |
+| Partition utilization | 53% | 53.0% (`check_top_floorplan.py`) | runs 111, 038 |
+| Top channels | at most 12 um | 10.31 um (`check_top_floorplan.py` on the final database) | run 038 |
+| Top outline | 2:1 | 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 038 |
+| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the full route and the repair stage's route each to the router's end with no marker (run 038); `signoff`'s routing check passes (no violation, open or short) | runs 111, 038 |
+| Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038) | runs 111, 038, 039 |
+| DRC, LVS | no class beyond a stock block's | partition clean; top LVS clean (`signoff`, run 038); top DRC on 673 of 3,362 windows: M9.W.5 at 206 bump pads, open, and 639,821 markers in 19 rules that stock blocks break too (run 038); DRC of run 039, without the pads, not ended when this was written | runs 111, 038, 039 |
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
-| Top cells | 17,000 planned, limit 34,000 | 111,574 in synthesis (run 035); 101,570 without buffers and ties in run 032, open | runs 035, 032 |
+| Top cells | 17,000 planned, limit 34,000 | 111,566 in synthesis; 99,085 without buffers and ties as `signoff` counts them (run 038), open | run 038 |
 | Coverage | 90% of lines and branches | 99.6% and 99.3% (run without `two_stores`), open | bench, fedb50e |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (run without `two_stores`), open | bench, fedb50e |
 | Gate-level runs | every bench run on the netlists | partition 22 of 24, top 22 of 24, each on the synthesized and the final netlist: all but `two_stores` | runs 113, 032 |
-| Scan chains | every chain shifts its length | 44 top chains (36,516 flops, longest 1,084) and 4 partition chains (735 each) on the final netlists (`scan_shift.py`) | run 037 |
-| Reset | no control output unknown after reset | 64 outputs known from cycle 4 on the final netlists (`reset_xcheck.py`) | run 037 |
+| Scan chains | every chain shifts its length | 44 top chains (36,516 flops, longest 1,084) and 4 partition chains (735 each) on the final netlists (`scan_shift.py`) | run 038 |
+| Reset | no control output unknown after reset | 64 outputs known from cycle 4 on the final netlists (`reset_xcheck.py`) | run 038 |
 
 ## Closed and open
 
@@ -101,17 +100,20 @@ Closed at this commit:
   run 036 (+0.5 ps).
 - Top floorplan with empty channels, global routing without overflow, and
   a clock tree balanced on the global routes (runs 035 to 037).
-- Top detailed route to the router's end with no marker (run 037), and
-  skew within 100 ps at every corner on the flow's extraction after the
-  flavour trim (85.0 ps at SS).
-- Top checks that pass in `signoff` on the routed top of run 037: design,
-  equiv, rtl, structure, crossings, placement, grid, macros, lvs (no open
-  or short on the traced GDS), parasitics, corners, clocks, sdc,
-  constrained and exceptions, and power and ir on the same run's first
-  final database. The own checks of clock insertion and skew across the
-  hierarchy, the top floorplan, the SLVT share, the drop-analysis feed
-  points, the scan shift of all 48 chains and the four-state reset check
-  pass on run 037; flat timing fails on the same endpoints as sign-off.
+- Top detailed route to the router's end with no marker (run 037), the
+  flavour trim on the routes, and the repair stage on the routes with its
+  own route to the router's end (run 038), all part of `top-final`.
+- Top timing on the routes: `signoff`'s slack passes in both modes at SS,
+  TT and FF (setup +8.6 ps, hold +8.9 ps at FF), as does flat timing
+  across the hierarchy (run 038).
+- Top checks that pass in `signoff` on the routed top of run 038: design,
+  equiv, rtl, structure, crossings, placement, grid, macros, routing (the
+  router's checker run afresh finds no violation), lvs (no open or short
+  on the traced GDS), parasitics, corners, clocks, sdc, constrained,
+  exceptions, slack and power. Every own check of the
+  project passes on run 038: flat timing, clock insertion and skew across
+  the hierarchy, the top floorplan, the SLVT share, the drop-analysis feed
+  points, the scan shift of all 48 chains and the four-state reset check.
 
 Open, with their rows in signoff/pending where `signoff` judges them, and
 under keys without a colon for the project's own checks:
@@ -120,28 +122,29 @@ under keys without a colon for the project's own checks:
   cycles (second review case 3). Because that run fails, the coverage,
   mutant and gate-level checks refuse to judge, and the figures above come
   from a copy of the configuration without it.
-- The top's route is clean for its own router, but `signoff`'s routing
-  check, which runs the router's checker afresh in strips, found 129
-  markers in its first six strips, up to x = 192.5 um (mostly end-of-line
-  keep-outs on M2 and M3), and had not ended when the session closed. DRC
-  of the top checks 673 windows of the GDS at about 1.4 minutes each and
-  had done 14 of them.
-- Top timing on the routes (`signoff`, run 037): setup -32.4 ps at SS on 1
-  endpoint, hold -24.8 ps at FF on 5 endpoints and -14.4 ps at TT on 1,
-  and 1,752 pins over the slew limit at SS. These need new cells. The
-  repair stage on the routes made its repairs on run 037 (184 slew and 248
-  hold buffers, 448 instances changed), but its detailed router, in a
-  session of its own, grew past 25 GB within two minutes beside the
-  sign-off runs and was ended by the out-of-memory killer; like the full
-  route it needs the machine alone.
+- The top's DRC (run 038, 673 of 3,362 windows) finds one rule beyond a
+  stock block's, M9.W.5, at the 206 bump landing pads that it checked,
+  since the pads are 16 um wide and M9 allows 2 um. The final stage now
+  removes them (run 039), whose DRC had not ended when this was written.
+- 1,389 pins at SS are over the slew limit on the routed top (run 038):
+  558 on 26 nets behind tie cells, constant fields of wide buses that
+  synthesis buffered and that run along the spine, and 689 on the
+  scan-enable tree, which the functional mode holds constant. The repair
+  stage's `repair_design` skips constant nets. The stage now removes the
+  buffers behind tie cells, gives each load a tie cell of its own and
+  lifts the scan case analysis while it repairs slew (run 040: 707 tie
+  cells placed, 205 slew violations found against 148), but its route,
+  final stage and sign-off have not yet run on that repair.
 - The top is far over its planned size (specification, section 12).
 - The partition's recorded run is SIGNOFF OPEN on the two_stores items,
   which keeps the top's `levels` check open.
-- Partition hold at FF is +6.5 ps, below the margin of about 5 ps by which
-  hold inside a block can read worse in flat timing.
+- Partition hold at FF is +6.5 ps alone and +1.7 ps in flat timing across
+  the hierarchy (run 038), which leaves almost no margin for a later
+  change of the partition or its views.
 - `make signoff` has not been run through from a clean checkout, and no
-  whole `signoff run` of the top was made: runs 032, 035 and 037 ran the
-  checks in groups side by side, and no run of the top's DRC has ended.
+  whole `signoff run` of the top was made: runs 032 and 035 to 039 ran the
+  checks in groups side by side. Timing of run 039 was not judged again;
+  it differs from run 038 only in the M9 pads.
 
 ## Use
 
@@ -154,11 +157,12 @@ on `mtu_top`, the partition flow through placement with
 `scripts/check_floorplan.py`, the top's synthesis, and `signoff run --early`
 on both levels. CI calls it as `make -j 4 ci`, so the top's synthesis, which
 reads views of the partition written once its pins and grid are placed, runs
-beside the partition's placement. It took 19.2 minutes on a clean
-checkout of commit ebac137, with an empty HOME, beside sign-off runs on
-the same machine (18.1 minutes alone on 16c479e); the commits after it
-change only this README, the run records and rows of signoff/pending for
-checks that CI does not run. Mutants are not in CI, because
+beside the partition's placement. It took 18.4 minutes on a clean
+checkout of commit ae8fa25, with an empty HOME, beside the top's final
+stage on the same machine (18.1 minutes alone on 16c479e); the commits
+after it change the top's final stage, which CI does not run, this
+README, the run records and rows of signoff/pending for checks that CI
+does not run. Mutants are not in CI, because
 their check refuses while `two_stores` fails and a run takes about 30
 minutes.
 
@@ -170,12 +174,12 @@ marker, after five passes in 2 hours 26 minutes (run 037).
 `TOP_DRT_ITERATIONS=N` caps it after pass N (counted from 0), as runs 035
 and 036 did with one pass. After the router, the top's trim stage swaps
 threshold flavours only, which keeps every route, to narrow the clock skew
-and repair setup. The repair stage with new cells (`make -f
-flow/mtu_top/rules.mk top-10_eco top-10_eco_route`), which repairs hold and
-slew and starts its router again after each DRT-1231, is not yet part of
-`top-final`; its router has not yet run to its end.
+and repair setup. The repair stage with new cells (`top-10_eco`) then
+repairs slew, hold and setup on the extracted routes, and its router
+(`top-10_eco_route`), which is started again after each DRT-1231, ran to
+its end in 66 minutes alone at 12 threads (run 038).
 `scripts/path_excerpts.py` writes the worst setup and hold path of each mode
-and corner from a sign-off run's timing reports (runs/035_paths.txt). Other targets: `make model`
+and corner from a sign-off run's timing reports (runs/038_paths.txt). Other targets: `make model`
 (Murphi models, outside CI), `make bank-final`, `make views`, `make
 top-place`, `make check-own` and the failing demonstrations of the own
 checks, `make check-own-fail` and `make check-sim-fail`.

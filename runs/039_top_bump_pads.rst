@@ -45,9 +45,13 @@ Sign-off
    PASS  power        4 of 4 items passed, 1231 s
    PASS  ir           2 of 2 items passed, 3787 s
            ir drop/VDD 1.4107 % (at most 1.8), ir drop/VSS 1.705 % (at most 1.8), 549.6 mW
+   FAIL  drc          3 of 4 items passed, 6004 s
+           fail pending/*: nothing fails under the pending row mtu_top:drc: remove the row
+           note: the deck ran on 673 of the die's 3362 windows; --seed draws others
+           note: 639821 markers lie in 19 rules that stock blocks break too, and are not judged
 
-The DRC group, started with eight jobs beside these, had not ended when
-this record was written.
+No rule beyond a stock block's remains on the same 673 windows (run 038:
+M9.W.5 at 206 pads), so the drc pending row was removed.
 
 Without the pads the drop on ``VSS`` rose from 1.67% to 1.71% and on
 ``VDD`` from 1.36% to 1.41%, within the top's 1.8%.

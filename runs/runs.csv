@@ -60,5 +60,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 038,2026-12-26,ae8fa25 (RTL of fedb50e),mtu_top,final,-0.0015,-0.0038,0.0089,,0,,flow extraction: hold +17.8 TT +32.0 SS; insertion 544.3 ps SS; skew 85.0 SS 74.0 TT 68.8 FF; GDS written
 038,2026-12-26,ae8fa25 (RTL of fedb50e),mtu_top,signoff (groups),0.0086,0,0.0089,,206,,checkout of ae8fa25; slack passes; lvs clean; slew 1389 pins SS; drc M9.W.5 at 206 bump pads on 673 of 3362 windows; own checks all pass (flat setup +8.6 hold +1.7 FF)
 039,2026-12-26,c622560 (RTL of fedb50e),mtu_top,final (M9 bump pads removed),-0.0012,-0.0029,0.0089,,,,routed database of run 038; 448 pads removed; flow extraction skew 88.2 ps SS; first attempt stopped in the GDS step on two empty special wires
-039,2026-12-26,c622560 (RTL of fedb50e),mtu_top,signoff (groups),,,,,,,checkout of c622560; lvs grid power pass; ir 1.71% VSS 1.41% VDD; drc not ended when recorded
+039,2026-12-26,c622560 (RTL of fedb50e),mtu_top,signoff (groups),,,,,,,checkout of c622560; lvs grid power pass; ir 1.71% VSS 1.41% VDD; drc passes (no rule beyond stock on 673 of 3362 windows)
 040,2026-12-26,baf8475 (RTL of fedb50e),mtu_top,repair on the routes (trial),,,,,,,trimmed database of run 037; 209 of 259 buffers behind tie cells removed; 707 tie cells; 205 slew violations found against 148; 235 buffers; 1206 instances changed; route not run

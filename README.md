@@ -34,8 +34,7 @@ across the hierarchy included. The top misses the slew limit on 1,389
 pins, on constant nets that the repair stage skipped, and its DRC finds
 one rule beyond a stock block's, the 2 um width limit of M9 at the 16 um
 bump landing pads. The final stage now removes the pads (run 039, flow
-of c622560), whose lvs, grid, power and ir pass; its DRC had not ended
-when this was written.
+of c622560), whose drc, lvs, grid, power and ir pass.
 
 ## Targets and results
 
@@ -67,7 +66,7 @@ or the typical-only fakeram timing views are estimates.
 | Top outline | 2:1 | 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 038 |
 | Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the full route and the repair stage's route each to the router's end with no marker (run 038); `signoff`'s routing check passes (no violation, open or short) | runs 111, 038 |
 | Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038) | runs 111, 038, 039 |
-| DRC, LVS | no class beyond a stock block's | partition clean; top LVS clean (`signoff`, run 038); top DRC on 673 of 3,362 windows: M9.W.5 at 206 bump pads, open, and 639,821 markers in 19 rules that stock blocks break too (run 038); DRC of run 039, without the pads, not ended when this was written | runs 111, 038, 039 |
+| DRC, LVS | no class beyond a stock block's | partition clean; top LVS clean (`signoff`, runs 038 and 039); top DRC on 673 of 3,362 windows: no rule beyond a stock block's once the M9 bump pads are removed, and 639,821 markers in 19 rules that stock blocks break too (run 039; run 038: M9.W.5 at 206 pads) | runs 111, 038, 039 |
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
 | Top cells | 17,000 planned, limit 34,000 | 111,566 in synthesis; 99,085 without buffers and ties as `signoff` counts them (run 038), open | run 038 |
 | Coverage | 90% of lines and branches | 99.6% and 99.3% (run without `two_stores`), open | bench, fedb50e |
@@ -110,7 +109,9 @@ Closed at this commit:
   equiv, rtl, structure, crossings, placement, grid, macros, routing (the
   router's checker run afresh finds no violation), lvs (no open or short
   on the traced GDS), parasitics, corners, clocks, sdc, constrained,
-  exceptions, slack and power. Every own check of the
+  exceptions, slack, power and ir, and drc (no rule beyond a stock
+  block's on 673 of the 3,362 windows) once the final stage removes the
+  M9 bump pads (run 039). Every own check of the
   project passes on run 038: flat timing, clock insertion and skew across
   the hierarchy, the top floorplan, the SLVT share, the drop-analysis feed
   points, the scan shift of all 48 chains and the four-state reset check.
@@ -122,10 +123,6 @@ under keys without a colon for the project's own checks:
   cycles (second review case 3). Because that run fails, the coverage,
   mutant and gate-level checks refuse to judge, and the figures above come
   from a copy of the configuration without it.
-- The top's DRC (run 038, 673 of 3,362 windows) finds one rule beyond a
-  stock block's, M9.W.5, at the 206 bump landing pads that it checked,
-  since the pads are 16 um wide and M9 allows 2 um. The final stage now
-  removes them (run 039), whose DRC had not ended when this was written.
 - 1,389 pins at SS are over the slew limit on the routed top (run 038):
   558 on 26 nets behind tie cells, constant fields of wide buses that
   synthesis buffered and that run along the spine, and 689 on the

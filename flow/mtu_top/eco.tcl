@@ -173,6 +173,29 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
+
+# The router stopped with DRT-1231 in its third pass of run 041, twice, on
+# a routed net (SI, D) of a flop whose scan-enable net had been rebuilt.
+# The router finds access points afresh only for the pins that it routes,
+# so every signal net of an instance on a touched net is routed again too.
+# Clock nets keep their routes, so that the tree's arrivals stay as built.
+set neighbours 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        foreach other [[$iterm getInst] getITerms] {
+            set next [$other getNet]
+            if {$next eq "NULL" || [$next isSpecial] || [$next getSigType] eq "CLOCK"} continue
+            set next_name [$next getName]
+            if {[string match clknet_* $next_name] || [dict exists $touched $next_name]} continue
+            dict set touched $next_name 1
+            incr neighbours
+        }
+    }
+}
+puts "eco: $neighbours more nets on the instances of touched nets"
+
 set destroyed 0
 dict for {name flag} $touched {
     set net [$block findNet $name]

@@ -103,3 +103,14 @@ foreach corner [dict keys $top_corners] {
 
 report_corner_timing $out/reports/final_timing.txt
 report_clock_insertion $out/reports/final_clock.txt
+
+# Limits of the functional mode over all corners
+set channel [open $out/reports/final_electrical.txt w]
+foreach check {slew capacitance fanout} {
+    if {[catch {sta::max_${check}_violation_count} count]} {
+        set count "not counted: $count"
+    }
+    puts $channel "max $check violations: $count"
+    puts "final: max $check violations: $count"
+}
+close $channel

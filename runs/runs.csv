@@ -62,3 +62,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 039,2026-12-26,c622560 (RTL of fedb50e),mtu_top,final (M9 bump pads removed),-0.0012,-0.0029,0.0089,,,,routed database of run 038; 448 pads removed; flow extraction skew 88.2 ps SS; first attempt stopped in the GDS step on two empty special wires
 039,2026-12-26,c622560 (RTL of fedb50e),mtu_top,signoff (groups),,,,,,,checkout of c622560; lvs grid power pass; ir 1.71% VSS 1.41% VDD; drc passes (no rule beyond stock on 673 of 3362 windows)
 040,2026-12-26,baf8475 (RTL of fedb50e),mtu_top,repair on the routes (trial),,,,,,,trimmed database of run 037; 209 of 259 buffers behind tie cells removed; 707 tie cells; 205 slew violations found against 148; 235 buffers; 1206 instances changed; route not run
+041,2026-12-27,baf8475 (RTL of fedb50e),mtu_top,repair on the routes and its route (first attempt),,,,,,,repair as in run 040 (52 new scan-enable nets); router stopped twice with DRT-1231 in pass 2 after 6301 and 626 markers (u_ring limit_q[2][28]/SI then stat_data[154]/D); about 75 min an attempt; third attempt stopped
+041,2026-12-27,077e4fe (RTL of fedb50e),mtu_top,repair on the routes and its route (second attempt),,,,,,,same repair with every signal net of a touched instance cleared (14838 wires); router stopped with DRT-1231 at the start of pass 2 after 26689 and 1620 markers (u_xbar g_queue[4] out[18]/SI on a cleared scan-enable net); stage returned to the form of run 038

@@ -81,53 +81,16 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# repair_design passes over nets whose value is constant, and two kinds
-# held 1,389 pins over the slew limit at SS in run 038: the scan-enable
-# tree, constant under the mode's case analysis, and the buffers that
-# synthesis put behind tie cells for the constant fields of wide buses,
-# which run along the whole spine. The buffers behind tie cells are
-# removed, so that each load gets a tie cell of its own next to it, and
-# the case analysis is lifted while slew is repaired.
-set tie_buffers {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set input [[$inst findITerm A] getNet]
-    if {$input eq "NULL"} continue
-    foreach iterm [$input getITerms] {
-        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            lappend tie_buffers [$inst getName]
-            break
-        }
-    }
-}
-# A buffer that drives a port keeps it, since the port needs a driver of
-# its own at the edge.
-set removed 0
-foreach name $tie_buffers {
-    set buffer [$block findInst $name]
-    set input  [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    if {[llength [$output getBTerms]] > 0} continue
-    incr removed
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $buffer} continue
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-}
-puts "eco: $removed of [llength $tie_buffers] buffers behind tie cells removed"
-foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-    repair_tie_fanout -separation 1 [lindex [get_lib_pins */$port] 0]
-}
-
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# Slew and capacitance on the extracted wires first, then hold at every
+# corner with the tree stage's 10 ps margin, then setup on the worst path
+# of each endpoint.
+#
+# repair_design passes over constant nets: the buffers behind tie cells and
+# the scan-enable tree under the mode's case analysis keep their slew misses.
+# Repairing them here rebuilt 52 scan-enable nets, and the router then
+# stopped with DRT-1231 on the registers of those nets (run 041), so the
+# scan-enable tree must be repaired before the detailed route instead.
 repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-
-# Hold at every corner with the tree stage's 10 ps margin, then setup on
-# the worst path of each endpoint.
 repair_timing -hold -hold_margin 10
 repair_timing -setup -repair_tns 0 -max_iterations 100 -skip_last_gasp
 
@@ -173,29 +136,6 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
-
-# The router stopped with DRT-1231 in its third pass of run 041, twice, on
-# a routed net (SI, D) of a flop whose scan-enable net had been rebuilt.
-# The router finds access points afresh only for the pins that it routes,
-# so every signal net of an instance on a touched net is routed again too.
-# Clock nets keep their routes, so that the tree's arrivals stay as built.
-set neighbours 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        foreach other [[$iterm getInst] getITerms] {
-            set next [$other getNet]
-            if {$next eq "NULL" || [$next isSpecial] || [$next getSigType] eq "CLOCK"} continue
-            set next_name [$next getName]
-            if {[string match clknet_* $next_name] || [dict exists $touched $next_name]} continue
-            dict set touched $next_name 1
-            incr neighbours
-        }
-    }
-}
-puts "eco: $neighbours more nets on the instances of touched nets"
-
 set destroyed 0
 dict for {name flag} $touched {
     set net [$block findNet $name]

@@ -79,9 +79,11 @@ The router then stopped at the start of its third pass, after 26,689 and
 Its D, SI and QN nets kept their wires, but its scan-enable net
 ``net16301`` had been cleared as the neighbour of another touched
 register on the same net, so the widening only moved the edge of the
-cleared region. Every stop so far, this run's three and run 036's two,
-is at an SI or D pin of a scan register whose scan-enable net had no
-wires while its other nets kept theirs. The run was stopped.
+cleared region. Each of this run's three stops is at an SI or D pin of a
+scan register whose scan-enable net had no wires while its other nets
+kept theirs. Whether run 036's two stops, at a ring register too, had the
+same cause was not checked, since that database is gone. The run was
+stopped.
 
 Result and next step
 --------------------

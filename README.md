@@ -34,7 +34,9 @@ across the hierarchy included. The top misses the slew limit on 1,389
 pins, on constant nets that the repair stage skipped, and its DRC finds
 one rule beyond a stock block's, the 2 um width limit of M9 at the 16 um
 bump landing pads. The final stage now removes the pads (run 039, flow
-of c622560), whose drc, lvs, grid, power and ir pass.
+of c622560), whose drc, lvs, grid, power and ir pass. A repair of the
+constant nets on the routes did not route (run 041), so the flow at this
+commit rebuilds the routed top of runs 038 and 039.
 
 ## Targets and results
 
@@ -57,7 +59,7 @@ or the typical-only fakeram timing views are estimates.
 | clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +30.6 ps routed, extracted parasitics | run 111 |
 | clk, top | as above | +8.6 ps at SS (`signoff`, run 038; run 037: -32.4 ps); +8.6 ps in flat timing across the hierarchy (`flat_sta.py`) | run 038 |
 | Hold at SS and FF | no violation | partition +6.5 ps at FF; top +8.9 ps at FF, +17.8 ps at TT, +32.0 ps at SS (`signoff`, run 038; run 037: -24.8 ps at FF); +1.7 ps at FF in flat timing (`flat_sta.py`) | runs 111, 038 |
-| Slew | Liberty's limit (0.32 ns) | partition clean; top 1,389 pins over at SS, worst 1.81 ns on the store queue's drain request nets (`signoff`, run 038; run 037: 1,752), open | runs 111, 038 |
+| Slew | Liberty's limit (0.32 ns) | partition clean; top 1,389 pins over at SS, worst 1.81 ns on the store queue's drain request nets (`signoff`, run 038; run 037: 1,752), open; the repair of run 041 did not route | runs 111, 038, 041 |
 | Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 536.1 ps at SS, 434.3 ps at TT, 381.7 ps at FF over 35,536 registers and 96 macros, partitions included (`flat_sta.py`) | runs 111, 038 |
 | Skew | at most 100 ps | partition 45.0 ps at SS; top 76.9 ps at SS, 68.2 ps at TT, 65.2 ps at FF across the hierarchy (`flat_sta.py`) after the flavour trim (104.2 ps at SS before it, flow's extraction) | runs 111, 038 |
 | SLVT share | at most 32% of cells | partition 24.2% routed; top 25.5% of its own 135,580 cells; 24.8% of 317,076 cells of the routed top with eight partition copies (`vt_share.py`) | runs 111, 038 |
@@ -127,11 +129,15 @@ under keys without a colon for the project's own checks:
   558 on 26 nets behind tie cells, constant fields of wide buses that
   synthesis buffered and that run along the spine, and 689 on the
   scan-enable tree, which the functional mode holds constant. The repair
-  stage's `repair_design` skips constant nets. The stage now removes the
-  buffers behind tie cells, gives each load a tie cell of its own and
-  lifts the scan case analysis while it repairs slew (run 040: 707 tie
-  cells placed, 205 slew violations found against 148), but its route,
-  final stage and sign-off have not yet run on that repair.
+  stage's `repair_design` skips constant nets. A repair stage that
+  removed the buffers behind tie cells, gave each load a tie cell and
+  lifted the scan case analysis (707 tie cells, 52 scan-enable nets
+  rebuilt) did not route: the router stopped with DRT-1231 three times,
+  each time at a scan register whose scan-enable net had lost its wires
+  while its other nets kept theirs, also once every signal net of a
+  touched instance was cleared (run 041). The stage is back in the form
+  of run 038. The scan-enable tree is to be repaired before the detailed
+  route, and the tie cells tried alone.
 - The top is far over its planned size (specification, section 12).
 - The partition's recorded run is SIGNOFF OPEN on the two_stores items,
   which keeps the top's `levels` check open.
@@ -142,6 +148,9 @@ under keys without a colon for the project's own checks:
   whole `signoff run` of the top was made: runs 032 and 035 to 039 ran the
   checks in groups side by side. Timing of run 039 was not judged again;
   it differs from run 038 only in the M9 pads.
+- The final stage now counts the slew, capacitance and fanout misses of
+  the functional mode (flow of 523dc1c); no final stage has run with it
+  yet.
 
 ## Use
 

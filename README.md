@@ -163,11 +163,11 @@ on `mtu_top`, the partition flow through placement with
 `scripts/check_floorplan.py`, the top's synthesis, and `signoff run --early`
 on both levels. CI calls it as `make -j 4 ci`, so the top's synthesis, which
 reads views of the partition written once its pins and grid are placed, runs
-beside the partition's placement. It took 19.6 minutes on a clean
-checkout of commit baf8475, with an empty HOME, beside sign-off runs on
-the same machine (18.1 minutes alone on 16c479e); the commits after it
-change only this README, the run records and rows of signoff/pending for
-checks that CI does not run. Mutants are not in CI, because
+beside the partition's placement. It took 25.8 minutes on a clean
+checkout of commit 91f0cf0, with an empty HOME, beside the top's repair
+stage on the same machine (18.1 minutes alone on 16c479e); the commits
+after it change only this README and rows of signoff/pending for checks
+that CI does not run. Mutants are not in CI, because
 their check refuses while `two_stores` fails and a run takes about 30
 minutes.
 

@@ -120,3 +120,15 @@ slew row stays open with run 038's figures. The scan-enable tree is to be
 repaired before the detailed route, where its nets are routed for the
 first time, and the tie-cell change can then be tried alone, since its
 new nets touch one load each. Sign-off did not run on this run.
+
+The stage in that form, run again on the same trimmed database, gave run
+038's repair exactly:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 148 slew violations.
+   [INFO RSZ-0038] Inserted 184 buffers in 145 nets.
+   [INFO RSZ-0032] Inserted 248 hold buffers.
+   eco: 448 instances new, moved or resized; 827 nets touched, 395 wires removed
+
+Its route was not run again.

@@ -7,11 +7,9 @@
 # move the clock and data arrivals apart: run 035 left -23.9 ps of hold at
 # FF and -12.4 ps at TT on the flow's extraction of its routes, and run 032
 # left 2,037 pins over the slew limit at SS. This stage reads the extracted
-# routes, repairs on them at every corner, legalizes the new and
-# resized cells, removes the wires of every net whose pins changed or moved,
-# and routes those nets again globally. The detailed router runs in a stage
-# of its own (eco_route.tcl), since it can stop at a pin without an access
-# point and must then be started again in a new session.
+# routes, repairs on them at every corner, legalizes the new and resized
+# cells, routes the changed nets again globally and removes every wire.
+# The detailed router runs in a stage of its own (eco_route.tcl).
 
 set top_corners {slow SS typical TT fast FF}
 source $::env(TOP_ROOT)/flow/mtu_top/setup.tcl
@@ -81,22 +79,97 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Slew and capacitance on the extracted wires first, then hold at every
-# corner with the tree stage's 10 ps margin, then setup on the worst path
-# of each endpoint.
-#
-# repair_design passes over constant nets: the buffers behind tie cells and
-# the scan-enable tree under the mode's case analysis keep their slew misses.
-# Repairing them here rebuilt 52 scan-enable nets, and the router then
-# stopped with DRT-1231 on the registers of those nets (run 041), so the
-# scan-enable tree must be repaired before the detailed route instead.
+# Slew and capacitance on the extracted wires first
 repair_design
-repair_timing -hold -hold_margin 10
-repair_timing -setup -repair_tns 0 -max_iterations 100 -skip_last_gasp
 
-# Only new and resized cells are legalized, so that the routes of their
-# neighbours stay valid. Unlocked, the legalizer moved 746 instances in run
-# 036 against 513 locked.
+# repair_design passes over nets whose value is constant, and two kinds
+# held 1,247 of the 1,389 pins over the slew limit at SS in run 038: the
+# buffers that synthesis put behind tie cells for the constant fields of
+# wide buses, which run along the whole spine, and the scan-enable tree,
+# constant under the mode's case analysis. The buffers behind tie cells are
+# removed, so that each load gets a tie cell of its own next to it.
+set tie_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            lappend tie_buffers [$inst getName]
+            break
+        }
+    }
+}
+# A buffer that drives a port keeps it, since the port needs a driver of
+# its own at the edge.
+set removed 0
+foreach name $tie_buffers {
+    set buffer [$block findInst $name]
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [$output getBTerms]] > 0} continue
+    incr removed
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+puts "eco: $removed of [llength $tie_buffers] buffers behind tie cells removed"
+foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    repair_tie_fanout -separation 1 [lindex [get_lib_pins */$port] 0]
+}
+
+# Scan-enable and scan-mode trees: the nets behind the two ports through
+# buffers and inverters
+proc buffer_tree {port} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm $port] getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && $output ni $nets} {
+                lappend nets $output
+            }
+        }
+    }
+    return $nets
+}
+set scan_nets [concat [buffer_tree scan_en] [buffer_tree scan_mode]]
+
+# The scan trees are repaired with the case analysis lifted and every other
+# net held, at a margin of 20%: the tree of run 038 was built on placement
+# estimates and its routes came out up to 32% over the limit, and the nets
+# split here are estimated the same way until they are routed.
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || $net in $scan_nets} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+foreach net $held {
+    $net setDoNotTouch 0
+}
+puts "eco: [llength $scan_nets] scan tree nets repaired with [llength $held] nets held"
+
+# Hold at every corner, then setup on the worst path of each endpoint. Both
+# margins allow for the new detailed route of every net below: hold at FF
+# was +8.9 ps in sign-off and +1.7 ps in flat timing after run 038's
+# repair at 10 ps, and setup at SS +8.6 ps after a repair without margin.
+repair_timing -hold -hold_margin 15
+repair_timing -setup -setup_margin 10 -repair_tns 0 -max_iterations 100 -skip_last_gasp
+
+# Only new and resized cells are legalized, so that their neighbours keep
+# the places on which the repair timed them. Unlocked, the legalizer moved
+# 746 instances in run 036 against 513 locked.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -136,17 +209,21 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
+# Every wire is removed and the router runs from the guides as in the
+# detailed-route stage. Routed incrementally, it stopped with DRT-1231 at
+# scan registers whose scan-enable net had been rebuilt while their other
+# nets kept their wires (run 041), and the repair here rebuilds the
+# scan-enable tree. The nets that the repair touched get new guides below.
 set destroyed 0
-dict for {name flag} $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
-puts [format "eco: %d instances new, moved or resized; %d nets touched, %d wires removed" \
+puts [format "eco: %d instances new, moved or resized; %d nets touched; %d wires removed" \
           $changed_insts [dict size $touched] $destroyed]
 
 global_route -end_incremental -resistance_aware -allow_congestion

@@ -1,6 +1,6 @@
 # =============================================================================
 # eco_route.tcl
-# Detailed routing of the nets that the repair stage changed
+# Detailed routing after the repair stage
 # =============================================================================
 
 set top_corners {slow SS typical TT fast FF}
@@ -42,9 +42,8 @@ if {[file exists $out/10_eco_retry.txt]} {
 # Detailed routing
 # -----------------------------------------------------------------------------
 
-# The router leaves routed nets alone in its first three passes, so a cap
-# below 3 (TOP_DRT_ITERATIONS, as in the detailed-route stage) routes only
-# the nets whose wires were removed.
+# The repair stage leaves no wire, so this is a full route from the guides,
+# capped like the detailed-route stage by TOP_DRT_ITERATIONS.
 set iterations {}
 if {[info exists ::env(TOP_DRT_ITERATIONS)] && $::env(TOP_DRT_ITERATIONS) ne ""} {
     set iterations [list -droute_end_iter $::env(TOP_DRT_ITERATIONS)]

@@ -104,9 +104,10 @@ foreach corner [dict keys $top_corners] {
 report_corner_timing $out/reports/final_timing.txt
 report_clock_insertion $out/reports/final_clock.txt
 
-# Limits of the functional mode over all corners
+# Limits of the functional mode over all corners. Neither Liberty nor the
+# SDC limits fanout, and the fanout count crashed OpenROAD (run 042).
 set channel [open $out/reports/final_electrical.txt w]
-foreach check {slew capacitance fanout} {
+foreach check {slew capacitance} {
     if {[catch {sta::max_${check}_violation_count} count]} {
         set count "not counted: $count"
     }

@@ -64,3 +64,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 040,2026-12-26,baf8475 (RTL of fedb50e),mtu_top,repair on the routes (trial),,,,,,,trimmed database of run 037; 209 of 259 buffers behind tie cells removed; 707 tie cells; 205 slew violations found against 148; 235 buffers; 1206 instances changed; route not run
 041,2026-12-27,baf8475 (RTL of fedb50e),mtu_top,repair on the routes and its route (first attempt),,,,,,,repair as in run 040 (52 new scan-enable nets); router stopped twice with DRT-1231 in pass 2 after 6301 and 626 markers (u_ring limit_q[2][28]/SI then stat_data[154]/D); about 75 min an attempt; third attempt stopped
 041,2026-12-27,077e4fe (RTL of fedb50e),mtu_top,repair on the routes and its route (second attempt),,,,,,,same repair with every signal net of a touched instance cleared (14838 wires); router stopped with DRT-1231 at the start of pass 2 after 26689 and 1620 markers (u_xbar g_queue[4] out[18]/SI on a cleared scan-enable net); stage returned to the form of run 038
+042,2026-12-27,65ba234 (RTL of fedb50e),mtu_top,repair on the routes and full route,0.0059,0,0.0073,,0,,trimmed database of run 037; 707 tie cells; 135 buffers on 212 scan tree nets at 20% margin; 3035 hold buffers at 15 ps; every wire removed; router passes 47864 9156 5751 184 0 markers in 187 min at 12 threads; peak 43.0 GB
+042,2026-12-27,f4dde7a (RTL of fedb50e),mtu_top,final,-0.0013,-0.0013,0.0076,,,,flow extraction: 114 slew misses over all corners (109 pins at SS in a scratch session, worst 0.393 ns); skew 88.3 ps SS; insertion 546.9 ps SS; stopped after its outputs in the fanout count (segmentation fault)

@@ -10,9 +10,9 @@ over one AXI4 manager. It is built in ASAP7 at 800 MHz as the top level
 `mtu_top` with eight hardened copies of the partition `mtu_bank`, each holding
 twelve SRAM macros (96 in all).
 
-![Routed top mtu_top, run 038](doc/img/mtu_top_route.png)
+![Routed top mtu_top, run 042](doc/img/mtu_top_route.png)
 
-The picture shows the routed top of run 038 by unit, with its clock wires
+The picture shows the routed top of run 042 by unit, with its clock wires
 (white) and its M7 wires (blue): the eight partitions in two rows facing the
 119.88 um spine, the west column with intake, translation, bundle queue,
 policy and store queue, and the AXI manager in the east column. The placed
@@ -35,8 +35,13 @@ pins, on constant nets that the repair stage skipped, and its DRC finds
 one rule beyond a stock block's, the 2 um width limit of M9 at the 16 um
 bump landing pads. The final stage now removes the pads (run 039, flow
 of c622560), whose drc, lvs, grid, power and ir pass. A repair of the
-constant nets on the routes did not route (run 041), so the flow at this
-commit rebuilds the routed top of runs 038 and 039.
+constant nets on the routes did not route (run 041). Run 042 (flow of
+f4dde7a) repairs the scan trees and the loads of tie cells on the routes
+and then routes every net again from the guides, with no marker at the
+router's end; the flow's extraction of it counts 114 slew misses over
+all corners, and its sign-off in groups had not finished when this
+README was written, so the sign-off figures below are still those of run
+038.
 
 ## Targets and results
 
@@ -59,7 +64,7 @@ or the typical-only fakeram timing views are estimates.
 | clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +30.6 ps routed, extracted parasitics | run 111 |
 | clk, top | as above | +8.6 ps at SS (`signoff`, run 038; run 037: -32.4 ps); +8.6 ps in flat timing across the hierarchy (`flat_sta.py`) | run 038 |
 | Hold at SS and FF | no violation | partition +6.5 ps at FF; top +8.9 ps at FF, +17.8 ps at TT, +32.0 ps at SS (`signoff`, run 038; run 037: -24.8 ps at FF); +1.7 ps at FF in flat timing (`flat_sta.py`) | runs 111, 038 |
-| Slew | Liberty's limit (0.32 ns) | partition clean; top 1,389 pins over at SS, worst 1.81 ns on the store queue's drain request nets (`signoff`, run 038; run 037: 1,752), open; the repair of run 041 did not route | runs 111, 038, 041 |
+| Slew | Liberty's limit (0.32 ns) | partition clean; top 1,389 pins over at SS, worst 1.81 ns on the store queue's drain request nets (`signoff`, run 038; run 037: 1,752), open; run 042: 114 misses over all corners on the flow's extraction (about 110 pins at SS, worst 0.393 ns), not yet judged by `signoff` | runs 111, 038, 042 |
 | Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 536.1 ps at SS, 434.3 ps at TT, 381.7 ps at FF over 35,536 registers and 96 macros, partitions included (`flat_sta.py`) | runs 111, 038 |
 | Skew | at most 100 ps | partition 45.0 ps at SS; top 76.9 ps at SS, 68.2 ps at TT, 65.2 ps at FF across the hierarchy (`flat_sta.py`) after the flavour trim (104.2 ps at SS before it, flow's extraction) | runs 111, 038 |
 | SLVT share | at most 32% of cells | partition 24.2% routed; top 25.5% of its own 135,580 cells; 24.8% of 317,076 cells of the routed top with eight partition copies (`vt_share.py`) | runs 111, 038 |
@@ -125,19 +130,20 @@ under keys without a colon for the project's own checks:
   cycles (second review case 3). Because that run fails, the coverage,
   mutant and gate-level checks refuse to judge, and the figures above come
   from a copy of the configuration without it.
-- 1,389 pins at SS are over the slew limit on the routed top (run 038):
+- 1,389 pins at SS are over the slew limit on the routed top of run 038:
   558 on 26 nets behind tie cells, constant fields of wide buses that
   synthesis buffered and that run along the spine, and 689 on the
-  scan-enable tree, which the functional mode holds constant. The repair
-  stage's `repair_design` skips constant nets. A repair stage that
-  removed the buffers behind tie cells, gave each load a tie cell and
-  lifted the scan case analysis (707 tie cells, 52 scan-enable nets
-  rebuilt) did not route: the router stopped with DRT-1231 three times,
-  each time at a scan register whose scan-enable net had lost its wires
-  while its other nets kept theirs, also once every signal net of a
-  touched instance was cleared (run 041). The stage is back in the form
-  of run 038. The scan-enable tree is to be repaired before the detailed
-  route, and the tie cells tried alone.
+  scan-enable tree, which the functional mode holds constant and whose
+  wires came out up to 32% over the limit. An incremental route of a
+  repair of both stopped with DRT-1231 (run 041). The repair stage now
+  gives each load of a tie cell a tie cell of its own, repairs the scan
+  trees alone with the case analysis lifted at a 20% margin, and removes
+  every wire, so that the router runs from the guides (run 042, 187
+  minutes, no marker). The flow's extraction of run 042 still counts 114
+  misses over all corners, most of them under 0.36 ns: two scan-enable
+  nets of the repair (up to 0.373 ns), single wires from partition
+  outputs and repair buffers, and a few gates of the crossbar queues.
+  Sign-off of run 042 was still running when this README was written.
 - The top is far over its planned size (specification, section 12).
 - The partition's recorded run is SIGNOFF OPEN on the two_stores items,
   which keeps the top's `levels` check open.
@@ -148,9 +154,11 @@ under keys without a colon for the project's own checks:
   whole `signoff run` of the top was made: runs 032 and 035 to 039 ran the
   checks in groups side by side. Timing of run 039 was not judged again;
   it differs from run 038 only in the M9 pads.
-- The final stage now counts the slew, capacitance and fanout misses of
-  the functional mode (flow of 523dc1c); no final stage has run with it
-  yet.
+- The final stage of run 042 wrote its database, netlist, DEF and SPEF
+  and then stopped with a segmentation fault in OpenROAD's fanout count,
+  which f4dde7a removes. The final stage was not run again with that
+  commit, so the build's stamp of that stage is not current, and run 042's
+  GDS and picture were made from a copy of its DEF.
 
 ## Use
 
@@ -163,11 +171,11 @@ on `mtu_top`, the partition flow through placement with
 `scripts/check_floorplan.py`, the top's synthesis, and `signoff run --early`
 on both levels. CI calls it as `make -j 4 ci`, so the top's synthesis, which
 reads views of the partition written once its pins and grid are placed, runs
-beside the partition's placement. It took 25.8 minutes on a clean
-checkout of commit 91f0cf0, with an empty HOME, beside the top's repair
+beside the partition's placement. It took 30.1 minutes on a clean
+checkout of commit 65ba234, with an empty HOME, beside the top's repair
 stage on the same machine (18.1 minutes alone on 16c479e); the commits
-after it change only this README and rows of signoff/pending for checks
-that CI does not run. Mutants are not in CI, because
+after it change only the final stage, this README, the run records and
+rows of signoff/pending for checks that CI does not run. Mutants are not in CI, because
 their check refuses while `two_stores` fails and a run takes about 30
 minutes.
 
@@ -180,9 +188,10 @@ marker, after five passes in 2 hours 26 minutes (run 037).
 and 036 did with one pass. After the router, the top's trim stage swaps
 threshold flavours only, which keeps every route, to narrow the clock skew
 and repair setup. The repair stage with new cells (`top-10_eco`) then
-repairs slew, hold and setup on the extracted routes, and its router
-(`top-10_eco_route`), which is started again after each DRT-1231, ran to
-its end in 66 minutes alone at 12 threads (run 038).
+repairs slew, hold and setup on the extracted routes and removes every
+wire, and its router (`top-10_eco_route`) routes the whole top again from
+the guides, in 187 minutes alone at 12 threads (run 042), so `top-final`
+takes about seven hours after placement.
 `scripts/path_excerpts.py` writes the worst setup and hold path of each mode
 and corner from a sign-off run's timing reports (runs/038_paths.txt). Other targets: `make model`
 (Murphi models, outside CI), `make bank-final`, `make views`, `make

@@ -122,3 +122,45 @@ Slew misses, functional mode       1,389 pins at SS     114 over all corners
 Hold buffers of the repair         248                  3,035
 Router time after the tree         146 + 66 min         146 + 187 min
 =================================  ===================  ===================
+
+Sign-off
+--------
+
+``signoff run`` judged a copy of the final database in groups from a
+checkout of f4dde7a, each with its own ``--out``. At the time of this
+record these groups had ended:
+
+.. code-block:: text
+
+   PASS  design, structure, equiv, crossings, rtl          (logic group)
+   OPEN  size         1 of 2 items passed                  (pending row)
+   OPEN  levels       0 of 1 items passed                  (pending row)
+   PASS  placement    4 of 4 items passed, 1002 s
+   PASS  grid         7 of 7 items passed, 2039 s
+   PASS  lvs          7 of 7 items passed, 2616 s
+   PASS  macros       7 of 7 items passed, 3282 s
+   PASS  power        4 of 4 items passed, 2144 s
+
+The timing group's reports for the functional mode at SS, TT and FF and
+the shift mode at SS and TT were read before its verdict:
+
+.. code-block:: text
+
+   func SS   setup -0.0013 ns  hold 0.0358 ns  slew 110 pins over
+   func TT   setup  0.1894 ns  hold 0.0228 ns  slew  52 pins over
+   func FF   setup  0.2719 ns  hold 0.0076 ns  slew  57 pins over
+   shift SS  setup  0.4318 ns  hold 0.0358 ns  slew 110 pins over
+   shift TT  setup  0.5355 ns  hold 0.0228 ns  slew  52 pins over
+
+   u_bank0/evict_data[5] (mtu_bank)
+   u_axi/wire15289 ... u_axi/wire15279   12 buffers, 8 LVT, 4 SLVT
+   u_axi/_6159_ (OR4x1) _6160_ (OR3x1) _6161_ (OA21x2 RVT)
+   u_axi/axi_wdata[5]$_DFFE_PP_/D        -0.0013   slack (VIOLATED)
+
+Setup at SS misses by 1.3 ps on that one path, and the next one has
++16.9 ps. The repair had left +12.7 ps on the extraction of run 037's
+routes, so the full route cost about 14 ps on this path; sign-off's
+slack equals the flow's here, where run 038 read 10 ps better at
+sign-off. A flavour swap on the path keeps every route and is the next
+step. The routing, drc and ir checks, the rest of the timing group and
+the project's own checks had not ended, and are not recorded here.

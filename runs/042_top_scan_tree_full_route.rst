@@ -157,10 +157,25 @@ the shift mode at SS and TT were read before its verdict:
    u_axi/_6159_ (OR4x1) _6160_ (OR3x1) _6161_ (OA21x2 RVT)
    u_axi/axi_wdata[5]$_DFFE_PP_/D        -0.0013   slack (VIOLATED)
 
+The timing group's verdicts then came in:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 3662 s
+           fail slew/func/SS: 109 pins over; worst u_axi/_3710_/Y 0.3931 ns (at most 0.32)
+           fail slew/func/TT: 51 pins over; fail slew/func/FF: 56 pins over (shift the same)
+   PASS  parasitics   3 of 3 items passed, 3672 s
+   FAIL  slack        35 of 36 items passed, 3676 s
+           fail setup/func/SS: -0.001302 ns (at least 0), u_bank0/evict_data[5] to u_axi/axi_wdata[5]$_DFFE_PP_/D;
+                1 of 27650 endpoints miss, by 0.001302 ns in all
+   PASS  corners      11 of 11 items passed, 3679 s
+
+The checkout had no pending row for slack, which a33c92e adds.
 Setup at SS misses by 1.3 ps on that one path, and the next one has
 +16.9 ps. The repair had left +12.7 ps on the extraction of run 037's
 routes, so the full route cost about 14 ps on this path; sign-off's
 slack equals the flow's here, where run 038 read 10 ps better at
 sign-off. A flavour swap on the path keeps every route and is the next
-step. The routing, drc and ir checks, the rest of the timing group and
-the project's own checks had not ended, and are not recorded here.
+step. The routing, drc and ir checks, the clocks, sdc, constrained and
+exceptions checks and the project's own checks had not ended, and are
+not recorded here.

@@ -66,4 +66,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 041,2026-12-27,077e4fe (RTL of fedb50e),mtu_top,repair on the routes and its route (second attempt),,,,,,,same repair with every signal net of a touched instance cleared (14838 wires); router stopped with DRT-1231 at the start of pass 2 after 26689 and 1620 markers (u_xbar g_queue[4] out[18]/SI on a cleared scan-enable net); stage returned to the form of run 038
 042,2026-12-27,65ba234 (RTL of fedb50e),mtu_top,repair on the routes and full route,0.0059,0,0.0073,,0,,trimmed database of run 037; 707 tie cells; 135 buffers on 212 scan tree nets at 20% margin; 3035 hold buffers at 15 ps; every wire removed; router passes 47864 9156 5751 184 0 markers in 187 min at 12 threads; peak 43.0 GB
 042,2026-12-27,f4dde7a (RTL of fedb50e),mtu_top,final,-0.0013,-0.0013,0.0076,,,,flow extraction: 114 slew misses over all corners (109 pins at SS in a scratch session, worst 0.393 ns); skew 88.3 ps SS; insertion 546.9 ps SS; stopped after its outputs in the fanout count (segmentation fault)
-042,2026-12-27,f4dde7a (RTL of fedb50e),mtu_top,signoff (groups; partial),-0.0013,,0.0076,,,,copy of the final database; design structure equiv crossings rtl placement grid lvs macros power pass; timing reports: setup -1.3 ps SS on one path; slew 110 pins SS 52 TT 57 FF; routing drc ir and own checks not ended at the record
+042,2026-12-27,f4dde7a (RTL of fedb50e),mtu_top,signoff (groups; partial),-0.0013,,0.0076,,,,copy of the final database; design structure equiv crossings rtl placement grid lvs macros power corners parasitics pass; slack: setup -1.3 ps SS on one path (1 of 27650 endpoints); electrical: slew 109 pins SS 51 TT 56 FF in both modes; routing drc ir clocks sdc constrained exceptions and own checks not ended at the record

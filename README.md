@@ -39,12 +39,12 @@ constant nets on the routes did not route (run 041). Run 042 (flow of
 f4dde7a) repairs the scan trees and the loads of tie cells on the routes
 and then routes every net again from the guides, with no marker at the
 router's end. Its sign-off in groups passes design, structure, equiv,
-crossings, rtl, placement, grid, lvs, macros and power; its timing
-reports list 110 pins over the slew limit at SS (against 1,389) and one
-path 1.3 ps short of setup at SS, with hold at +7.6 ps at FF. The
-routing, drc and ir checks and the timing group's verdicts had not ended
-at this commit, and the own checks have not run on run 042, so the other
-sign-off figures below are still those of runs 038 and 039.
+crossings, rtl, placement, grid, lvs, macros, power, corners and
+parasitics; electrical counts 109 pins over the slew limit at SS
+(against 1,389), and slack finds one path 1.3 ps short of setup at SS,
+with hold at +7.6 ps at FF. The routing, drc and ir checks, the rest of
+the timing group and the own checks had not ended on run 042 at this
+commit, so the other sign-off figures below are still those of runs 038 and 039.
 
 ## Targets and results
 
@@ -67,7 +67,7 @@ or the typical-only fakeram timing views are estimates.
 | clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +30.6 ps routed, extracted parasitics | run 111 |
 | clk, top | as above | -1.3 ps at SS on one path, next +16.9 ps (`signoff` timing reports, run 042), open; +8.6 ps at SS on run 038 (`signoff`), also in flat timing across the hierarchy (`flat_sta.py`) | runs 038, 042 |
 | Hold at SS and FF | no violation | partition +6.5 ps at FF; top +7.6 ps at FF, +22.8 ps at TT, +35.8 ps at SS (`signoff` timing reports, run 042); +8.9 ps at FF, +17.8 ps at TT, +32.0 ps at SS (`signoff`, run 038; run 037: -24.8 ps at FF); +1.7 ps at FF in flat timing (`flat_sta.py`) | runs 111, 038 |
-| Slew | Liberty's limit (0.32 ns) | partition clean; top 1,389 pins over at SS, worst 1.81 ns on the store queue's drain request nets (`signoff`, run 038; run 037: 1,752), open; run 042: 110 pins over at SS, 52 at TT, 57 at FF, worst 0.393 ns (`signoff` timing reports), open | runs 111, 038, 042 |
+| Slew | Liberty's limit (0.32 ns) | partition clean; top 1,389 pins over at SS, worst 1.81 ns on the store queue's drain request nets (`signoff`, run 038; run 037: 1,752), open; run 042: 109 pins over at SS, 51 at TT, 56 at FF in both modes, worst 0.393 ns (`signoff`, electrical OPEN on its pending row) | runs 111, 038, 042 |
 | Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 536.1 ps at SS, 434.3 ps at TT, 381.7 ps at FF over 35,536 registers and 96 macros, partitions included (`flat_sta.py`) | runs 111, 038 |
 | Skew | at most 100 ps | partition 45.0 ps at SS; top 76.9 ps at SS, 68.2 ps at TT, 65.2 ps at FF across the hierarchy (`flat_sta.py`) after the flavour trim (104.2 ps at SS before it, flow's extraction) | runs 111, 038 |
 | SLVT share | at most 32% of cells | partition 24.2% routed; top 25.5% of its own 135,580 cells; 24.8% of 317,076 cells of the routed top with eight partition copies (`vt_share.py`) | runs 111, 038 |
@@ -147,8 +147,8 @@ under keys without a colon for the project's own checks:
   misses over all corners, most of them under 0.36 ns: two scan-enable
   nets of the repair (up to 0.373 ns), single wires from partition
   outputs and repair buffers, and a few gates of the crossbar queues.
-  Sign-off's timing reports of run 042 list 110 pins over at SS, 52 at
-  TT and 57 at FF.
+  Sign-off's timing reports of run 042 count 109 pins over at SS, 51 at
+  TT and 56 at FF in both modes.
 - Setup at SS misses by 1.3 ps on one path of run 042, from u_bank0's
   eviction data through twelve repair buffers, eight of them LVT, to
   u_axi's write data register; the next path has +16.9 ps. The full

@@ -169,7 +169,17 @@ top-10_eco_route-run:
 top-10_drt top-10_eco_route: TOP_STAMP_EXTRA = passes=$(TOP_DRT_ITERATIONS) threads=$(TOP_DRT_THREADS)
 top-10_drt-run top-10_eco_route-run: TOP_THREADS = $(TOP_DRT_THREADS)
 
-$(eval $(call top_stage,11_final,final.tcl,$(TOP_OUT)/10_eco.odb $(TOP_BANK_LIB_TT)))
+# Flavour swaps for slew and setup on the final routes, chosen in one
+# session and applied to the router's database in another (swap.tcl).
+.PHONY: top-10_swap top-10_swap-run
+top-10_swap:
+	$(call top_when_changed,$(TOP_FLOW)/swap.tcl $(TOP_FLOW)/swap_apply.tcl $(TOP_FLOW)/setup.tcl $(TOP_OUT)/10_eco.odb $(TOP_BANK_LIB_SS) $(TOP_BANK_LIB_TT) $(TOP_BANK_LIB_FF),$(TOP_OUT)/10_swap.stamp)
+
+top-10_swap-run:
+	$(TOP_OPENROAD) $(TOP_FLOW)/swap.tcl > $(TOP_OUT)/logs/10_swap.log 2>&1
+	$(TOP_OPENROAD) $(TOP_FLOW)/swap_apply.tcl > $(TOP_OUT)/logs/10_swap_apply.log 2>&1
+
+$(eval $(call top_stage,11_final,final.tcl,$(TOP_OUT)/10_swap.odb $(TOP_BANK_LIB_TT)))
 
 .PHONY: top-cts top-route top-final top-gds top-gds-run top-final-image top-final-image-run
 
@@ -182,6 +192,7 @@ top-route: top-cts
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-10_trim
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-10_eco
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-10_eco_route
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-10_swap
 
 top-final: top-route
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-11_final

@@ -67,3 +67,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 042,2026-12-27,65ba234 (RTL of fedb50e),mtu_top,repair on the routes and full route,0.0059,0,0.0073,,0,,trimmed database of run 037; 707 tie cells; 135 buffers on 212 scan tree nets at 20% margin; 3035 hold buffers at 15 ps; every wire removed; router passes 47864 9156 5751 184 0 markers in 187 min at 12 threads; peak 43.0 GB
 042,2026-12-27,f4dde7a (RTL of fedb50e),mtu_top,final,-0.0013,-0.0013,0.0076,,,,flow extraction: 114 slew misses over all corners (109 pins at SS in a scratch session, worst 0.393 ns); skew 88.3 ps SS; insertion 546.9 ps SS; stopped after its outputs in the fanout count (segmentation fault)
 042,2026-12-27,f4dde7a (RTL of fedb50e),mtu_top,signoff (groups; partial),-0.0013,,0.0076,,,,copy of the final database; design structure equiv crossings rtl placement grid lvs macros power corners parasitics pass; slack: setup -1.3 ps SS on one path (1 of 27650 endpoints); electrical: slew 109 pins SS 51 TT 56 FF in both modes; routing drc ir clocks sdc constrained exceptions and own checks not ended at the record
+043,2026-12-27,f4d9cf8 (RTL of fedb50e),mtu_top,flavour swaps on the routes,0.0192,0,0.0073,,,17953,routed database of run 042; 21 slew drivers and 1 setup cell to SLVT (24.9% SLVT); 108 to 80 pins over the slew limit at some corner on the stage's extraction; no cell restored for hold
+043,2026-12-27,f4d9cf8 (RTL of fedb50e),mtu_top,final,0.0147,0,0.0076,,,,84 slew misses over all corners on the flow's extraction; skew 88.3 ps SS; insertion 546.9 ps SS
+043,2026-12-27,f4d9cf8 (RTL of fedb50e),mtu_top,signoff (whole run),0.0147,0,0.0076,,,,lock design structure equiv rtl crossings placement grid macros lvs drc power parasitics corners pass; slack fails only on the stale pending row; electrical slew 66 pins SS 41 TT 56 FF in both modes; bench coverage mutants gatesim size open on their rows

@@ -1,0 +1,116 @@
+043 Top flavour swaps on the final routes
+=========================================
+
+Run 042 ended with one setup path 1.3 ps short at SS and 114 slew misses
+over all corners on the flow's extraction. Both sit on routed nets whose
+drivers can take a faster threshold flavour of the same cell, which keeps
+every route. This run adds a swap stage between the repair route and the
+final stage and applies it to the routed database of run 042 (flow of
+f4d9cf8, RTL of fedb50e). Nothing was placed or routed again.
+
+Swap stage
+----------
+
+The stage fills the rows as the final stage does, extracts the routes and
+reads the slew checker's report at every corner. Each net with a pin over
+the limit gets its driver in SLVT, in up to three rounds. Setup is then
+repaired with ``repair_timing -sequence vt_swap`` at a margin of 15 ps,
+and any swapped cell with an output under 5 ps of hold slack would go
+back to its own flavour. A second session applies the list to the
+router's database:
+
+.. code-block:: text
+
+   slow     setup WNS      5.9 ps  TNS          0.0 ps  hold WNS     35.9 ps
+   fast     setup WNS    256.7 ps  TNS          0.0 ps  hold WNS      7.3 ps
+   swap: round 0, 108 pins over the slew limit
+   swap: round 1, 80 pins over the slew limit
+   swap: 21 drivers swapped for slew, 80 pins over the limit remain
+   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+   swap: 0 cells restored for hold
+   slow     setup WNS     19.2 ps  TNS          0.0 ps  hold WNS     35.9 ps
+   cells 138999, area 17953 um2, SLVT 34653 (24.9%)
+   swap_apply: 22 cells swapped
+
+The 80 pins left have an SLVT driver or none that can change:
+
+=======================================================  =====
+Driver                                                   Pins
+=======================================================  =====
+wire21440 (BUFx16f), scan enable of 64 loads                38
+wire16304 (BUFx24), scan enable of 64 loads                 16
+Partition outputs                                           13
+Other SLVT drivers, in u_policy, u_bundle_queue, u_axi      13
+=======================================================  =====
+
+These need a split net or a buffer at the partition pin, so new cells and
+routes.
+
+The fillers were placed before extraction in the hope of matching the
+final stage's extraction, which read run 042's worst path at -1.3 ps
+where the router's own session and this stage read +5.9 ps. They changed
+nothing (+5.9 ps again), so the cause of the 7.2 ps lies elsewhere in the
+final stage, and the margin of 15 ps covers it. The final stage of this
+run read:
+
+.. code-block:: text
+
+   slow     setup WNS     14.7 ps  TNS          0.0 ps  hold WNS     35.8 ps
+   typical  setup WNS    177.0 ps  TNS          0.0 ps  hold WNS     22.8 ps
+   fast     setup WNS    257.0 ps  TNS          0.0 ps  hold WNS      7.6 ps
+   clock insertion: slow        458.6    507.3    535.0    345.6    372.0    147.8    458.6    546.9     88.3
+   final: max slew violations: 84
+   final: max capacitance violations: 0
+
+Sign-off
+--------
+
+A whole ``signoff run`` of the top from a checkout of f4d9cf8, with
+``--record``, judged this database at 14 cores. The verdicts that had come
+in at the time of this record:
+
+.. code-block:: text
+
+   PASS  lock, design, structure, equiv, rtl, crossings, placement, grid,
+         macros, lvs, drc, power, parasitics, corners
+   OPEN  size, bench, coverage, mutants, gatesim       (pending rows)
+   PASS  drc          3 of 3 items passed, 7782 s
+           note: the deck ran on 673 of the die's 3362 windows; --seed draws others
+           note: 647417 markers lie in 19 rules that stock blocks break too, and are not judged
+   OPEN  electrical   7 of 13 items passed, 9465 s
+           fail slew/func/SS: 66 pins over; worst wire20715/A 0.3928 ns (at most 0.32)
+           fail slew/func/TT: 41 pins over; fail slew/func/FF: 56 pins over (shift the same)
+   FAIL  slack        36 of 37 items passed, 9478 s
+           fail pending/*: nothing fails under the pending row mtu_top:slack: remove the row
+
+Slack fails only because the checkout still held the pending row of run
+042's miss. Its timing reports give the worst path of each mode and
+corner (runs/043_paths.txt):
+
+.. code-block:: text
+
+   func SS setup: worst slack 0.0147 ns     func SS hold: worst slack 0.0358 ns
+   func TT setup: worst slack 0.1894 ns     func TT hold: worst slack 0.0228 ns
+   func FF setup: worst slack 0.2719 ns     func FF hold: worst slack 0.0076 ns
+   shift SS setup: worst slack 0.4318 ns    shift SS hold: worst slack 0.0358 ns
+
+Commit 9a86cf2 removes that row.
+
+Figures
+-------
+
+The figures of sign-off are compared in the following table.
+
+=================================  ===================  ===================
+Figure                             Run 042              This run
+=================================  ===================  ===================
+Setup WNS at SS                    -1.3 ps              +14.7 ps
+Hold WNS at FF                     +7.6 ps              +7.6 ps
+Slew pins over at SS               109                  66
+Slew pins over at TT               51                   41
+Slew pins over at FF               56                   56
+=================================  ===================  ===================
+
+At FF the count did not fall. Most of those pins are the scan-enable
+loads of wire21440, whose slew reads higher at FF (0.384 ns) than at TT
+(0.365 ns) on the same extraction. The cause was not looked into.

@@ -10,54 +10,46 @@ over one AXI4 manager. It is built in ASAP7 at 800 MHz as the top level
 `mtu_top` with eight hardened copies of the partition `mtu_bank`, each holding
 twelve SRAM macros (96 in all).
 
-![Routed top mtu_top, run 042](doc/img/mtu_top_route.png)
+![Routed top mtu_top, run 043](doc/img/mtu_top_route.png)
 
-The picture shows the routed top of run 042 by unit, with its clock wires
+The picture shows the routed top of run 043 by unit, with its clock wires
 (white) and its M7 wires (blue): the eight partitions in two rows facing the
 119.88 um spine, the west column with intake, translation, bundle queue,
 policy and store queue, and the AXI manager in the east column. The placed
-top of run 036, whose placement runs 037 and 038 route, is in
+top of run 036, whose placement runs 037 to 043 route, is in
 [doc/img/mtu_top_place.png](doc/img/mtu_top_place.png), the routed
 partition of run 110 in [doc/img/mtu_bank_route.png](doc/img/mtu_bank_route.png).
 
 **The design is not signed off.** The partition is routed, filled, streamed
 and through a full `signoff run`, recorded in runs/signoff.csv. The top of
-run 038 (RTL of fedb50e, flow of ae8fa25) is routed to the detailed
-router's end with no marker, trimmed in threshold flavour on the routes,
-repaired on the extracted routes with 184 slew and 248 hold buffers, and
-routed again to the router's end. `signoff run` in groups on it passes
-slack in both modes at every corner (setup +8.6 ps at SS, hold +8.9 ps at
-FF), routing, lvs, design, equiv, rtl, structure, crossings, placement,
-grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions,
-power and ir, and every own check of the project passes, flat timing
-across the hierarchy included. The top misses the slew limit on 1,389
-pins, on constant nets that the repair stage skipped, and its DRC finds
-one rule beyond a stock block's, the 2 um width limit of M9 at the 16 um
-bump landing pads. The final stage now removes the pads (run 039, flow
-of c622560), whose drc, lvs, grid, power and ir pass. A repair of the
-constant nets on the routes did not route (run 041). Run 042 (flow of
-f4dde7a) repairs the scan trees and the loads of tie cells on the routes
-and then routes every net again from the guides, with no marker at the
-router's end. Its sign-off in groups passes design, structure, equiv,
-crossings, rtl, placement, grid, lvs, macros, power, corners and
-parasitics; electrical counts 109 pins over the slew limit at SS
-(against 1,389), and slack finds one path 1.3 ps short of setup at SS,
-with hold at +7.6 ps at FF. The routing, drc and ir checks, the rest of
-the timing group and the own checks had not ended on run 042 at this
-commit, so the other sign-off figures below are still those of runs 038 and 039.
+run 043 (RTL of fedb50e, flow of f4d9cf8) is routed to the detailed
+router's end with no marker, trimmed in threshold flavour, repaired on
+the extracted routes, routed again in full from the guides (run 042), and
+swapped in threshold flavour on those routes for slew and setup. A whole
+`signoff run` of the top on it, from a checkout of f4d9cf8, passes lock,
+design, structure, equiv, rtl, crossings, placement, grid, macros, lvs,
+drc, power, parasitics and corners, with setup +14.7 ps at SS and hold
++7.6 ps at FF in both modes. It fails slack only on the pending row that
+this run closes, which 9a86cf2 removes, and electrical stays open with 66
+pins over the slew limit at SS, 41 at TT and 56 at FF (run 038: 1,389 at
+SS). Bench, coverage, mutants and gate-level runs stay open on the
+two_stores run, size on the top's cell count, and levels on the
+partition's open items. The rest of the whole run and the own checks on
+run 043 are given below as far as they had ended at this commit.
 
 ## Targets and results
 
 The figures below come from the runs named in the table; runs/ holds the
 table of runs and their records. The partition figures are from run 111
 (flow of 91550be, RTL of 97c96fd), recorded by run 112. The top's sign-off
-figures are from run 038 (RTL of fedb50e, flow of ae8fa25), judged by
-`signoff run` in groups from a checkout of ae8fa25, and its own checks ran
-from the same checkout on the sign-off netlists and SPEFs. Run 039 is the
-same database with the M9 bump pads removed by the final stage (flow of
-82ed219). The bench, coverage and mutant figures
-are from fedb50e. Figures that rest on placement parasitics, ideal clocks
-or the typical-only fakeram timing views are estimates.
+figures of run 043 come from a whole `signoff run` from a checkout of
+f4d9cf8 (RTL of fedb50e), and its worst paths are in runs/043_paths.txt.
+Figures named as run 038 (flow of ae8fa25) were judged by `signoff run`
+in groups, and its own checks ran on its sign-off netlists and SPEFs. Run
+039 is that database with the M9 bump pads removed by the final stage.
+The bench, coverage and mutant figures are from fedb50e. Figures that rest
+on placement parasitics, ideal clocks or the typical-only fakeram timing
+views are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -65,9 +57,9 @@ or the typical-only fakeram timing views are estimates.
 | Hit latency | at most 9 cycles | 8 in `workload`; worst qualifying hit 9 over all runs | bench, fedb50e |
 | Two stores per bundle | 2.0 lookups per cycle | 1.000, open | bench `two_stores`, run 201 |
 | clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +30.6 ps routed, extracted parasitics | run 111 |
-| clk, top | as above | -1.3 ps at SS on one path, next +16.9 ps (`signoff` timing reports, run 042), open; +8.6 ps at SS on run 038 (`signoff`), also in flat timing across the hierarchy (`flat_sta.py`) | runs 038, 042 |
-| Hold at SS and FF | no violation | partition +6.5 ps at FF; top +7.6 ps at FF, +22.8 ps at TT, +35.8 ps at SS (`signoff` timing reports, run 042); +8.9 ps at FF, +17.8 ps at TT, +32.0 ps at SS (`signoff`, run 038; run 037: -24.8 ps at FF); +1.7 ps at FF in flat timing (`flat_sta.py`) | runs 111, 038 |
-| Slew | Liberty's limit (0.32 ns) | partition clean; top 1,389 pins over at SS, worst 1.81 ns on the store queue's drain request nets (`signoff`, run 038; run 037: 1,752), open; run 042: 109 pins over at SS, 51 at TT, 56 at FF in both modes, worst 0.393 ns (`signoff`, electrical OPEN on its pending row) | runs 111, 038, 042 |
+| clk, top | as above | +14.7 ps at SS in both modes (`signoff`, whole run, run 043; run 042: -1.3 ps on one path); +8.6 ps at SS on run 038 (`signoff`), also in flat timing across the hierarchy (`flat_sta.py`) | runs 038, 043 |
+| Hold at SS and FF | no violation | partition +6.5 ps at FF; top +7.6 ps at FF, +22.8 ps at TT, +35.8 ps at SS in both modes (`signoff`, whole run, run 043); +8.9 ps at FF on run 038 (run 037: -24.8 ps); +1.7 ps at FF in flat timing (`flat_sta.py`, run 038) | runs 111, 038, 043 |
+| Slew | Liberty's limit (0.32 ns) | partition clean; top 66 pins over at SS, 41 at TT, 56 at FF in both modes, worst 0.393 ns (`signoff`, whole run, run 043), open; run 042: 109 at SS; run 038: 1,389 at SS | runs 111, 038, 042, 043 |
 | Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 536.1 ps at SS, 434.3 ps at TT, 381.7 ps at FF over 35,536 registers and 96 macros, partitions included (`flat_sta.py`) | runs 111, 038 |
 | Skew | at most 100 ps | partition 45.0 ps at SS; top 76.9 ps at SS, 68.2 ps at TT, 65.2 ps at FF across the hierarchy (`flat_sta.py`) after the flavour trim (104.2 ps at SS before it, flow's extraction) | runs 111, 038 |
 | SLVT share | at most 32% of cells | partition 24.2% routed; top 25.5% of its own 135,580 cells; 24.8% of 317,076 cells of the routed top with eight partition copies (`vt_share.py`) | runs 111, 038 |
@@ -76,7 +68,7 @@ or the typical-only fakeram timing views are estimates.
 | Top outline | 2:1 | 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 038 |
 | Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the full route and the repair stage's route each to the router's end with no marker (run 038); `signoff`'s routing check passes (no violation, open or short) | runs 111, 038 |
 | Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038) | runs 111, 038, 039 |
-| DRC, LVS | no class beyond a stock block's | partition clean; top LVS clean (`signoff`, runs 038 and 039); top DRC on 673 of 3,362 windows: no rule beyond a stock block's once the M9 bump pads are removed, and 639,821 markers in 19 rules that stock blocks break too (run 039; run 038: M9.W.5 at 206 pads) | runs 111, 038, 039 |
+| DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 043 (the deck on 673 of 3,362 windows; 647,417 markers in 19 rules that stock blocks break too, which sign-off does not judge); run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 038, 039, 043 |
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
 | Top cells | 17,000 planned, limit 34,000 | 111,566 in synthesis; 99,085 without buffers and ties as `signoff` counts them (run 038), open | run 038 |
 | Coverage | 90% of lines and branches | 99.6% and 99.3% (run without `two_stores`), open | bench, fedb50e |
@@ -110,22 +102,24 @@ Closed at this commit:
 - Top floorplan with empty channels, global routing without overflow, and
   a clock tree balanced on the global routes (runs 035 to 037).
 - Top detailed route to the router's end with no marker (run 037), the
-  flavour trim on the routes, and the repair stage on the routes with its
-  own route to the router's end (run 038), all part of `top-final`.
-- Top timing on the routes: `signoff`'s slack passes in both modes at SS,
-  TT and FF (setup +8.6 ps, hold +8.9 ps at FF), as does flat timing
-  across the hierarchy (run 038). The flow at this commit builds run 042,
-  which misses setup by 1.3 ps (open, below).
-- Top checks that pass in `signoff` on the routed top of run 038: design,
-  equiv, rtl, structure, crossings, placement, grid, macros, routing (the
-  router's checker run afresh finds no violation), lvs (no open or short
-  on the traced GDS), parasitics, corners, clocks, sdc, constrained,
-  exceptions, slack, power and ir, and drc (no rule beyond a stock
-  block's on 673 of the 3,362 windows) once the final stage removes the
-  M9 bump pads (run 039). Every own check of the
-  project passes on run 038: flat timing, clock insertion and skew across
-  the hierarchy, the top floorplan, the SLVT share, the drop-analysis feed
-  points, the scan shift of all 48 chains and the four-state reset check.
+  flavour trim on the routes, the repair stage on the routes with a full
+  route from the guides to the router's end (run 042), and the flavour
+  swap stage on those routes (run 043), all part of `top-final`.
+- Top timing on the routes: `signoff`'s setup and hold pass in both modes
+  at SS, TT and FF on run 043 (setup +14.7 ps at SS, hold +7.6 ps at FF).
+  The whole run at f4d9cf8 still fails slack, only on the pending row of
+  run 042's miss, which 9a86cf2 removes. A `signoff run --only
+  slack,electrical` at 9a86cf2 gives the verdict without that row (below).
+- Top checks that pass in the whole `signoff run` of run 043: lock,
+  design, structure, equiv, rtl, crossings, placement, grid, macros, lvs
+  (no open or short on the traced GDS), drc (no rule beyond a stock
+  block's on 673 of the 3,362 windows), power, parasitics and corners.
+  On run 038, judged in groups, routing (the router's checker run afresh
+  finds no violation), clocks, sdc, constrained, exceptions and ir passed
+  too, and every own check of the project passed: flat timing, clock
+  insertion and skew across the hierarchy, the top floorplan, the SLVT
+  share, the drop-analysis feed points, the scan shift of all 48 chains
+  and the four-state reset check.
 
 Open, with their rows in signoff/pending where `signoff` judges them, and
 under keys without a colon for the project's own checks:
@@ -134,42 +128,24 @@ under keys without a colon for the project's own checks:
   cycles (second review case 3). Because that run fails, the coverage,
   mutant and gate-level checks refuse to judge, and the figures above come
   from a copy of the configuration without it.
-- 1,389 pins at SS are over the slew limit on the routed top of run 038:
-  558 on 26 nets behind tie cells, constant fields of wide buses that
-  synthesis buffered and that run along the spine, and 689 on the
-  scan-enable tree, which the functional mode holds constant and whose
-  wires came out up to 32% over the limit. An incremental route of a
-  repair of both stopped with DRT-1231 (run 041). The repair stage now
-  gives each load of a tie cell a tie cell of its own, repairs the scan
-  trees alone with the case analysis lifted at a 20% margin, and removes
-  every wire, so that the router runs from the guides (run 042, 187
-  minutes, no marker). The flow's extraction of run 042 still counts 114
-  misses over all corners, most of them under 0.36 ns: two scan-enable
-  nets of the repair (up to 0.373 ns), single wires from partition
-  outputs and repair buffers, and a few gates of the crossbar queues.
-  Sign-off's timing reports of run 042 count 109 pins over at SS, 51 at
-  TT and 56 at FF in both modes.
-- Setup at SS misses by 1.3 ps on one path of run 042, from u_bank0's
-  eviction data through twelve repair buffers, eight of them LVT, to
-  u_axi's write data register; the next path has +16.9 ps. The full
-  route after the repair moved it from +12.7 ps on the routes of run
-  037. A flavour swap on the path, which keeps every route, is the next
-  step.
+- 66 pins at SS, 41 at TT and 56 at FF are over the slew limit on the
+  routed top of run 043, worst 0.393 ns (run 038: 1,389 at SS, on nets
+  behind tie cells and the scan-enable tree, which the repair stage of
+  run 042 rebuilt). Their drivers are SLVT already or are partition
+  outputs: two scan-enable nets of 64 loads each that the repair
+  estimated on placement wires, 13 single wires from partition outputs,
+  and a few gates behind SLVT drivers. Each needs a split net or a buffer,
+  so new cells and another route of the top.
 - The top is far over its planned size (specification, section 12).
 - The partition's recorded run is SIGNOFF OPEN on the two_stores items,
   which keeps the top's `levels` check open.
 - Partition hold at FF is +6.5 ps alone and +1.7 ps in flat timing across
   the hierarchy (run 038), which leaves almost no margin for a later
   change of the partition or its views.
-- `make signoff` has not been run through from a clean checkout, and no
-  whole `signoff run` of the top was made: runs 032 and 035 to 039 ran the
-  checks in groups side by side. Timing of run 039 was not judged again;
-  it differs from run 038 only in the M9 pads.
-- The final stage of run 042 wrote its database, netlist, DEF and SPEF
-  and then stopped with a segmentation fault in OpenROAD's fanout count,
-  which f4dde7a removes. The final stage was not run again with that
-  commit, so the build's stamp of that stage is not current, and run 042's
-  GDS and picture were made from a copy of its DEF.
+- `make signoff` has not been run through from a clean checkout. The
+  top's first whole `signoff run` is run 043's; its routing and ir checks
+  and the own checks on run 043 had not ended at this commit, and the
+  figures of run 038 stand for them above.
 
 ## Use
 
@@ -201,10 +177,12 @@ threshold flavours only, which keeps every route, to narrow the clock skew
 and repair setup. The repair stage with new cells (`top-10_eco`) then
 repairs slew, hold and setup on the extracted routes and removes every
 wire, and its router (`top-10_eco_route`) routes the whole top again from
-the guides, in 187 minutes alone at 12 threads (run 042), so `top-final`
-takes about seven hours after placement.
+the guides, in 187 minutes alone at 12 threads (run 042). The swap stage
+(`top-10_swap`) then moves the drivers of nets over the slew limit and the
+cells of paths near the setup limit to SLVT on those routes, in about 30
+minutes, so `top-final` takes about seven and a half hours after placement.
 `scripts/path_excerpts.py` writes the worst setup and hold path of each mode
-and corner from a sign-off run's timing reports (runs/038_paths.txt). Other targets: `make model`
+and corner from a sign-off run's timing reports (runs/043_paths.txt). Other targets: `make model`
 (Murphi models, outside CI), `make bank-final`, `make views`, `make
 top-place`, `make check-own` and the failing demonstrations of the own
 checks, `make check-own-fail` and `make check-sim-fail`.

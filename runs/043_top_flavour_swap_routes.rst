@@ -94,7 +94,37 @@ corner (runs/043_paths.txt):
    func FF setup: worst slack 0.2719 ns     func FF hold: worst slack 0.0076 ns
    shift SS setup: worst slack 0.4318 ns    shift SS hold: worst slack 0.0358 ns
 
-Commit 9a86cf2 removes that row.
+Commit 9a86cf2 removes that row, and ``signoff run --only
+slack,electrical`` from a checkout of it, with its own ``--out``, gives:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 2861 s
+   PASS  slack        36 of 36 items passed, 2862 s
+
+Own checks
+----------
+
+``make check-own`` ran from the same checkout of f4d9cf8 on the whole
+run's netlist and SPEFs, with the partition's recorded sign-off netlist
+and SPEFs, and every check passed:
+
+.. code-block:: text
+
+   flat_timing: PASS, setup WNS 12.6 ps (SS), hold WNS 1.8 ps (FF)
+   clock_insertion: PASS, insertion 538.7 ps (SS), skew 80.1 ps (SS), 35536 sinks
+   power_sources: PASS, ... feeds the 224 VDD and 224 VSS bumps of ... bumps.txt
+   reset_xcheck (mtu_top): PASS, 64 control outputs, 0 unknown after cycle 8, last known from cycle 4
+   scan_shift (mtu_bank): PASS, 4 chains, 2940 of 2940 scan flops stitched, longest 735, 4 shift cleanly
+   scan_shift (mtu_top): PASS, 44 chains, 36516 of 36516 scan flops stitched, longest 1084, 44 shift cleanly
+   top_floorplan: PASS, ratio 2.000, widest channel 10.314 um, partition utilization 53.0%
+   vt_share: PASS, SLVT 24.5% of 320495 cells, limit 32%
+
+The worst setup path across the hierarchy is the path that this run
+swapped, at +12.6 ps, 2.1 ps under sign-off's figure for the top alone.
+Hold across the hierarchy is +1.8 ps at FF. The worst hold path through
+a partition pin has +30.0 ps there and the top alone +7.6 ps, so the
+worst lies inside a partition, as in run 038 (+1.7 ps).
 
 Figures
 -------

@@ -30,12 +30,12 @@ swapped in threshold flavour on those routes for slew and setup. A whole
 design, structure, equiv, rtl, crossings, placement, grid, macros, lvs,
 drc, power, parasitics and corners, with setup +14.7 ps at SS and hold
 +7.6 ps at FF in both modes. It fails slack only on the pending row that
-this run closes, which 9a86cf2 removes, and electrical stays open with 66
-pins over the slew limit at SS, 41 at TT and 56 at FF (run 038: 1,389 at
-SS). Bench, coverage, mutants and gate-level runs stay open on the
-two_stores run, size on the top's cell count, and levels on the
-partition's open items. The rest of the whole run and the own checks on
-run 043 are given below as far as they had ended at this commit.
+this run closes, which 9a86cf2 removes; slack alone at 9a86cf2 passes.
+Electrical stays open with 66 pins over the slew limit at SS, 41 at TT
+and 56 at FF (run 038: 1,389 at SS). Bench, coverage, mutants and
+gate-level runs stay open on the two_stores run, and size on the top's
+cell count. Every own check of the project passes on run 043. The rest
+of the whole run is given below as far as it had ended at this commit.
 
 ## Targets and results
 
@@ -57,15 +57,15 @@ views are estimates.
 | Hit latency | at most 9 cycles | 8 in `workload`; worst qualifying hit 9 over all runs | bench, fedb50e |
 | Two stores per bundle | 2.0 lookups per cycle | 1.000, open | bench `two_stores`, run 201 |
 | clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +30.6 ps routed, extracted parasitics | run 111 |
-| clk, top | as above | +14.7 ps at SS in both modes (`signoff`, whole run, run 043; run 042: -1.3 ps on one path); +8.6 ps at SS on run 038 (`signoff`), also in flat timing across the hierarchy (`flat_sta.py`) | runs 038, 043 |
-| Hold at SS and FF | no violation | partition +6.5 ps at FF; top +7.6 ps at FF, +22.8 ps at TT, +35.8 ps at SS in both modes (`signoff`, whole run, run 043); +8.9 ps at FF on run 038 (run 037: -24.8 ps); +1.7 ps at FF in flat timing (`flat_sta.py`, run 038) | runs 111, 038, 043 |
+| clk, top | as above | +14.7 ps at SS in both modes (`signoff`, run 043; run 042: -1.3 ps on one path); +12.6 ps at SS in flat timing across the hierarchy (`flat_sta.py`, run 043) | runs 042, 043 |
+| Hold at SS and FF | no violation | partition +6.5 ps at FF; top +7.6 ps at FF, +22.8 ps at TT, +35.8 ps at SS in both modes (`signoff`, run 043; run 037: -24.8 ps at FF); +1.8 ps at FF, +16.7 ps at TT, +33.2 ps at SS in flat timing (`flat_sta.py`, run 043) | runs 111, 043 |
 | Slew | Liberty's limit (0.32 ns) | partition clean; top 66 pins over at SS, 41 at TT, 56 at FF in both modes, worst 0.393 ns (`signoff`, whole run, run 043), open; run 042: 109 at SS; run 038: 1,389 at SS | runs 111, 038, 042, 043 |
-| Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 536.1 ps at SS, 434.3 ps at TT, 381.7 ps at FF over 35,536 registers and 96 macros, partitions included (`flat_sta.py`) | runs 111, 038 |
-| Skew | at most 100 ps | partition 45.0 ps at SS; top 76.9 ps at SS, 68.2 ps at TT, 65.2 ps at FF across the hierarchy (`flat_sta.py`) after the flavour trim (104.2 ps at SS before it, flow's extraction) | runs 111, 038 |
-| SLVT share | at most 32% of cells | partition 24.2% routed; top 25.5% of its own 135,580 cells; 24.8% of 317,076 cells of the routed top with eight partition copies (`vt_share.py`) | runs 111, 038 |
-| Partition utilization | 53% | 53.0% (`check_top_floorplan.py`) | runs 111, 038 |
-| Top channels | at most 12 um | 10.31 um (`check_top_floorplan.py` on the final database) | run 038 |
-| Top outline | 2:1 | 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 038 |
+| Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 538.7 ps at SS, 435.3 ps at TT, 382.6 ps at FF over 35,536 registers and 96 macros, partitions included (`flat_sta.py`) | runs 111, 043 |
+| Skew | at most 100 ps | partition 45.0 ps at SS; top 80.1 ps at SS, 69.7 ps at TT, 66.6 ps at FF across the hierarchy (`flat_sta.py`) | runs 111, 043 |
+| SLVT share | at most 32% of cells | partition 24.2% routed; top 24.9% of its own 138,999 cells (flow); 24.5% of 320,495 cells of the routed top with eight partition copies (`vt_share.py`) | runs 111, 043 |
+| Partition utilization | 53% | 53.0% (`check_top_floorplan.py`) | runs 111, 043 |
+| Top channels | at most 12 um | 10.31 um (`check_top_floorplan.py` on the final database) | run 043 |
+| Top outline | 2:1 | ratio 2.000, 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 043 |
 | Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the full route and the repair stage's route each to the router's end with no marker (run 038); `signoff`'s routing check passes (no violation, open or short) | runs 111, 038 |
 | Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038) | runs 111, 038, 039 |
 | DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 043 (the deck on 673 of 3,362 windows; 647,417 markers in 19 rules that stock blocks break too, which sign-off does not judge); run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 038, 039, 043 |
@@ -74,8 +74,8 @@ views are estimates.
 | Coverage | 90% of lines and branches | 99.6% and 99.3% (run without `two_stores`), open | bench, fedb50e |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (run without `two_stores`), open | bench, fedb50e |
 | Gate-level runs | every bench run on the netlists | partition 22 of 24, top 22 of 24, each on the synthesized and the final netlist: all but `two_stores` | runs 113, 032 |
-| Scan chains | every chain shifts its length | 44 top chains (36,516 flops, longest 1,084) and 4 partition chains (735 each) on the final netlists (`scan_shift.py`) | run 038 |
-| Reset | no control output unknown after reset | 64 outputs known from cycle 4 on the final netlists (`reset_xcheck.py`) | run 038 |
+| Scan chains | every chain shifts its length | 44 top chains (36,516 flops, longest 1,084) and 4 partition chains (735 each) on the final netlists (`scan_shift.py`) | run 043 |
+| Reset | no control output unknown after reset | 64 outputs known from cycle 4 on the final netlists (`reset_xcheck.py`) | run 043 |
 
 ## Closed and open
 
@@ -108,18 +108,20 @@ Closed at this commit:
 - Top timing on the routes: `signoff`'s setup and hold pass in both modes
   at SS, TT and FF on run 043 (setup +14.7 ps at SS, hold +7.6 ps at FF).
   The whole run at f4d9cf8 still fails slack, only on the pending row of
-  run 042's miss, which 9a86cf2 removes. A `signoff run --only
-  slack,electrical` at 9a86cf2 gives the verdict without that row (below).
+  run 042's miss, which 9a86cf2 removes. `signoff run --only
+  slack,electrical` at 9a86cf2 passes slack (36 of 36 items).
 - Top checks that pass in the whole `signoff run` of run 043: lock,
   design, structure, equiv, rtl, crossings, placement, grid, macros, lvs
   (no open or short on the traced GDS), drc (no rule beyond a stock
   block's on 673 of the 3,362 windows), power, parasitics and corners.
   On run 038, judged in groups, routing (the router's checker run afresh
   finds no violation), clocks, sdc, constrained, exceptions and ir passed
-  too, and every own check of the project passed: flat timing, clock
-  insertion and skew across the hierarchy, the top floorplan, the SLVT
-  share, the drop-analysis feed points, the scan shift of all 48 chains
-  and the four-state reset check.
+  too.
+- Every own check of the project passes on run 043, on the netlist and
+  SPEFs of its whole `signoff run`: flat timing, clock insertion and skew
+  across the hierarchy, the top floorplan, the SLVT share, the
+  drop-analysis feed points, the scan shift of all 48 chains and the
+  four-state reset check.
 
 Open, with their rows in signoff/pending where `signoff` judges them, and
 under keys without a colon for the project's own checks:
@@ -143,9 +145,9 @@ under keys without a colon for the project's own checks:
   the hierarchy (run 038), which leaves almost no margin for a later
   change of the partition or its views.
 - `make signoff` has not been run through from a clean checkout. The
-  top's first whole `signoff run` is run 043's; its routing and ir checks
-  and the own checks on run 043 had not ended at this commit, and the
-  figures of run 038 stand for them above.
+  top's first whole `signoff run` is run 043's; its routing, ir, clocks,
+  sdc, constrained, exceptions and levels checks had not ended at this
+  commit, and the figures of run 038 stand for them above.
 
 ## Use
 
@@ -158,11 +160,11 @@ on `mtu_top`, the partition flow through placement with
 `scripts/check_floorplan.py`, the top's synthesis, and `signoff run --early`
 on both levels. CI calls it as `make -j 4 ci`, so the top's synthesis, which
 reads views of the partition written once its pins and grid are placed, runs
-beside the partition's placement. It took 30.1 minutes on a clean
-checkout of commit 65ba234, with an empty HOME, beside the top's repair
-stage on the same machine (18.1 minutes alone on 16c479e); the commits
-after it change only the final stage, this README, the run records and
-rows of signoff/pending for checks that CI does not run. Mutants are not in CI, because
+beside the partition's placement. It took 19.6 minutes on a clean
+checkout of commit 9a86cf2, with an empty HOME, beside a whole `signoff
+run` of the top on the same machine; the commits after it change only
+this README, the run records and rows of signoff/pending for checks that
+CI does not run. Mutants are not in CI, because
 their check refuses while `two_stores` fails and a run takes about 30
 minutes.
 

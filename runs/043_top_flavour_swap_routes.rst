@@ -126,6 +126,36 @@ Hold across the hierarchy is +1.8 ps at FF. The worst hold path through
 a partition pin has +30.0 ps there and the top alone +7.6 ps, so the
 worst lies inside a partition, as in run 038 (+1.7 ps).
 
+Routing check
+-------------
+
+The routing check runs the router's checker afresh in strips across the
+die, on wires read back from a DEF. Four hours into the run, its first
+seven strips (x below 268.5 um, where the west column lies) had reported
+150 markers, and the eighth and later strips had not ended:
+
+.. code-block:: text
+
+   tile17.log MARKERS 7      tile17-4.log MARKERS 23
+   tile17-1.log MARKERS 12   tile17-5.log MARKERS 22
+   tile17-2.log MARKERS 9    tile17-6.log MARKERS 10
+   tile17-3.log MARKERS 67
+
+    99 Lef58EolKeepOut, 19 Metal Spacing, 16 Corner Spacing,
+     9 Lef58SpacingEndOfLine, 7 Min Width; 68 on M2, 53 on M3, 9 on M4, 17 on M5, 3 on M6
+
+The router of run 042 ended with no marker, and run 038's routing check
+passed. ``drt::check_drc`` on 6 um boxes around four of the markers found
+none on the flow's routed, swapped and final databases, nor after
+replacing the wires from the check's own DEF. That scratch check kept the
+flow's gcell grid, where the check sets a coarser one, and some clock nets
+of the DEF were not found by name, so it is no replica. The cause is not
+known, and the item stands in signoff/pending with these figures.
+
+Of the rest of the whole run, sdc passed (21 of 21 items). Clocks,
+constrained, exceptions, ir, levels and the record had not ended at
+landing.
+
 Figures
 -------
 

@@ -34,8 +34,11 @@ this run closes, which 9a86cf2 removes; slack alone at 9a86cf2 passes.
 Electrical stays open with 66 pins over the slew limit at SS, 41 at TT
 and 56 at FF (run 038: 1,389 at SS). Bench, coverage, mutants and
 gate-level runs stay open on the two_stores run, and size on the top's
-cell count. Every own check of the project passes on run 043. The rest
-of the whole run is given below as far as it had ended at this commit.
+cell count. The routing check had found 150 markers in the west column
+after four hours, where the router of run 042 had ended with none, and
+had not ended; its cause is open. Every own check of the project passes
+on run 043. The rest of the whole run is given below as far as it had
+ended at this commit.
 
 ## Targets and results
 
@@ -66,7 +69,7 @@ views are estimates.
 | Partition utilization | 53% | 53.0% (`check_top_floorplan.py`) | runs 111, 043 |
 | Top channels | at most 12 um | 10.31 um (`check_top_floorplan.py` on the final database) | run 043 |
 | Top outline | 2:1 | ratio 2.000, 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 043 |
-| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the full route and the repair stage's route each to the router's end with no marker (run 038); `signoff`'s routing check passes (no violation, open or short) | runs 111, 038 |
+| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the repair stage's full route to the router's end with no marker (run 042); `signoff`'s routing check passed on run 038 and had found 150 markers in the west column of run 043 when it was stopped unfinished, open | runs 111, 038, 042, 043 |
 | Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038) | runs 111, 038, 039 |
 | DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 043 (the deck on 673 of 3,362 windows; 647,417 markers in 19 rules that stock blocks break too, which sign-off does not judge); run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 038, 039, 043 |
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
@@ -113,7 +116,8 @@ Closed at this commit:
 - Top checks that pass in the whole `signoff run` of run 043: lock,
   design, structure, equiv, rtl, crossings, placement, grid, macros, lvs
   (no open or short on the traced GDS), drc (no rule beyond a stock
-  block's on 673 of the 3,362 windows), power, parasitics and corners.
+  block's on 673 of the 3,362 windows), power, parasitics, corners and
+  sdc.
   On run 038, judged in groups, routing (the router's checker run afresh
   finds no violation), clocks, sdc, constrained, exceptions and ir passed
   too.
@@ -138,6 +142,12 @@ under keys without a colon for the project's own checks:
   estimated on placement wires, 13 single wires from partition outputs,
   and a few gates behind SLVT drivers. Each needs a split net or a buffer,
   so new cells and another route of the top.
+- The routing check of run 043's whole run, the router's checker run
+  afresh in strips on wires read back from a DEF, found 150 markers in its
+  first seven strips (x below 268.5 um), on M2 to M6, mostly end-of-line
+  keep-outs, and had not ended at landing. The router of run 042 ended
+  with none, and `drt::check_drc` on small boxes around four markers
+  finds none on the flow's databases. The cause is not known.
 - The top is far over its planned size (specification, section 12).
 - The partition's recorded run is SIGNOFF OPEN on the two_stores items,
   which keeps the top's `levels` check open.
@@ -146,8 +156,8 @@ under keys without a colon for the project's own checks:
   change of the partition or its views.
 - `make signoff` has not been run through from a clean checkout. The
   top's first whole `signoff run` is run 043's; its routing, ir, clocks,
-  sdc, constrained, exceptions and levels checks had not ended at this
-  commit, and the figures of run 038 stand for them above.
+  constrained, exceptions and levels checks had not ended at this commit,
+  and the figures of run 038 stand for ir and routing above.
 
 ## Use
 

@@ -132,17 +132,18 @@ Routing check
 The routing check runs the router's checker afresh in strips across the
 die, on wires read back from a DEF. Four hours into the run, its first
 seven strips (x below 268.5 um, where the west column lies) had reported
-150 markers, and the eighth and later strips had not ended:
+150 markers, the eighth (up to 392.8 um) 7 more, and the later strips had
+not ended:
 
 .. code-block:: text
 
    tile17.log MARKERS 7      tile17-4.log MARKERS 23
    tile17-1.log MARKERS 12   tile17-5.log MARKERS 22
    tile17-2.log MARKERS 9    tile17-6.log MARKERS 10
-   tile17-3.log MARKERS 67
+   tile17-3.log MARKERS 67   tile17-7.log MARKERS 7
 
-    99 Lef58EolKeepOut, 19 Metal Spacing, 16 Corner Spacing,
-     9 Lef58SpacingEndOfLine, 7 Min Width; 68 on M2, 53 on M3, 9 on M4, 17 on M5, 3 on M6
+    first seven strips: 99 Lef58EolKeepOut, 19 Metal Spacing, 16 Corner Spacing,
+    9 Lef58SpacingEndOfLine, 7 Min Width; 68 on M2, 53 on M3, 9 on M4, 17 on M5, 3 on M6
 
 The router of run 042 ended with no marker, and run 038's routing check
 passed. ``drt::check_drc`` on 6 um boxes around four of the markers found
@@ -152,9 +153,9 @@ flow's gcell grid, where the check sets a coarser one, and some clock nets
 of the DEF were not found by name, so it is no replica. The cause is not
 known, and the item stands in signoff/pending with these figures.
 
-Of the rest of the whole run, sdc passed (21 of 21 items). Clocks,
-constrained, exceptions, ir, levels and the record had not ended at
-landing.
+Of the rest of the whole run, sdc (21 of 21 items), clocks (16 of 16)
+and constrained (19 of 19) passed. Exceptions, ir, levels and the record
+had not ended at landing.
 
 Figures
 -------

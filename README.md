@@ -28,14 +28,14 @@ the extracted routes, routed again in full from the guides (run 042), and
 swapped in threshold flavour on those routes for slew and setup. A whole
 `signoff run` of the top on it, from a checkout of f4d9cf8, passes lock,
 design, structure, equiv, rtl, crossings, placement, grid, macros, lvs,
-drc, power, parasitics and corners, with setup +14.7 ps at SS and hold
+drc, power, parasitics, corners, sdc, clocks and constrained, with setup +14.7 ps at SS and hold
 +7.6 ps at FF in both modes. It fails slack only on the pending row that
 this run closes, which 9a86cf2 removes; slack alone at 9a86cf2 passes.
 Electrical stays open with 66 pins over the slew limit at SS, 41 at TT
 and 56 at FF (run 038: 1,389 at SS). Bench, coverage, mutants and
 gate-level runs stay open on the two_stores run, and size on the top's
-cell count. The routing check had found 150 markers in the west column
-after four hours, where the router of run 042 had ended with none, and
+cell count. The routing check had found 157 markers, 150 of them in the
+west column, after four hours, where the router of run 042 had ended with none, and
 had not ended; its cause is open. Every own check of the project passes
 on run 043. The rest of the whole run is given below as far as it had
 ended at this commit.
@@ -69,7 +69,7 @@ views are estimates.
 | Partition utilization | 53% | 53.0% (`check_top_floorplan.py`) | runs 111, 043 |
 | Top channels | at most 12 um | 10.31 um (`check_top_floorplan.py` on the final database) | run 043 |
 | Top outline | 2:1 | ratio 2.000, 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 043 |
-| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the repair stage's full route to the router's end with no marker (run 042); `signoff`'s routing check passed on run 038 and had found 150 markers in the west column of run 043 when it was stopped unfinished, open | runs 111, 038, 042, 043 |
+| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the repair stage's full route to the router's end with no marker (run 042); `signoff`'s routing check passed on run 038 and had found 157 markers on run 043 (150 in the west column) when it was stopped unfinished, open | runs 111, 038, 042, 043 |
 | Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038) | runs 111, 038, 039 |
 | DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 043 (the deck on 673 of 3,362 windows; 647,417 markers in 19 rules that stock blocks break too, which sign-off does not judge); run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 038, 039, 043 |
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
@@ -116,8 +116,8 @@ Closed at this commit:
 - Top checks that pass in the whole `signoff run` of run 043: lock,
   design, structure, equiv, rtl, crossings, placement, grid, macros, lvs
   (no open or short on the traced GDS), drc (no rule beyond a stock
-  block's on 673 of the 3,362 windows), power, parasitics, corners and
-  sdc.
+  block's on 673 of the 3,362 windows), power, parasitics, corners, sdc,
+  clocks and constrained.
   On run 038, judged in groups, routing (the router's checker run afresh
   finds no violation), clocks, sdc, constrained, exceptions and ir passed
   too.
@@ -143,9 +143,9 @@ under keys without a colon for the project's own checks:
   and a few gates behind SLVT drivers. Each needs a split net or a buffer,
   so new cells and another route of the top.
 - The routing check of run 043's whole run, the router's checker run
-  afresh in strips on wires read back from a DEF, found 150 markers in its
-  first seven strips (x below 268.5 um), on M2 to M6, mostly end-of-line
-  keep-outs, and had not ended at landing. The router of run 042 ended
+  afresh in strips on wires read back from a DEF, found 157 markers in its
+  first eight strips (x below 392.8 um, 150 of them in the west column),
+  on M2 to M6, mostly end-of-line keep-outs, and had not ended at landing. The router of run 042 ended
   with none, and `drt::check_drc` on small boxes around four markers
   finds none on the flow's databases. The cause is not known.
 - The top is far over its planned size (specification, section 12).
@@ -155,9 +155,9 @@ under keys without a colon for the project's own checks:
   the hierarchy (run 038), which leaves almost no margin for a later
   change of the partition or its views.
 - `make signoff` has not been run through from a clean checkout. The
-  top's first whole `signoff run` is run 043's; its routing, ir, clocks,
-  constrained, exceptions and levels checks had not ended at this commit,
-  and the figures of run 038 stand for ir and routing above.
+  top's first whole `signoff run` is run 043's; its routing, ir,
+  exceptions and levels checks had not ended at this commit, and the
+  figures of run 038 stand for ir and routing above.
 
 ## Use
 

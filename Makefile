@@ -54,10 +54,11 @@ model:
 views: bank-views
 
 # Both levels to GDS, then sign-off of each level and the own checks. Every
-# judgement runs even after one fails, and the target fails if any did.
+# judgement runs even after one fails, and the target fails if any did. Under
+# make -j 2 the top's synthesis and placement run beside the partition's
+# clock tree and routing, which they do not need.
 signoff:
-	$(SUBMAKE) bank-final bank-views
-	$(SUBMAKE) top-final
+	$(SUBMAKE) bank-views top-final
 	@failed=""; \
 	signoff run signoff/mtu_bank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mtu_bank || failed="$$failed mtu_bank"; \
 	signoff run signoff/mtu_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mtu_top || failed="$$failed mtu_top"; \

@@ -1,7 +1,7 @@
 #!/bin/bash
 # =============================================================================
 # eco_route.sh
-# Repeats the repair stage's detailed route after DRT-1231
+# Repeats a repair stage's detailed route after DRT-1231
 # =============================================================================
 
 # The router can stop at a pin without an access point (DRT-1231) on a net
@@ -9,11 +9,13 @@
 # out of memory (run 036). Each attempt runs in a new session, which is
 # ended as soon as the message appears; the pin's instance is added to the
 # retry list, whose nets the next attempt routes afresh. Called in TOP_OUT
-# with the openroad command line as arguments.
+# with the stage (10_eco or 10_slew) in TOP_ROUTE_STAGE and the openroad
+# command line as arguments.
 
 set -u
-log=logs/10_eco_route.log
-rm -f 10_eco_retry.txt 10_eco.odb
+stage=$TOP_ROUTE_STAGE
+log=logs/${stage}_route.log
+rm -f ${stage}_retry.txt ${stage}.odb
 
 for attempt in 1 2 3 4 5 6 7 8; do
     "$@" > $log.$attempt 2>&1 &
@@ -27,7 +29,7 @@ for attempt in 1 2 3 4 5 6 7 8; do
     done
     wait $pid
     status=$?
-    if [ $status -eq 0 ] && [ -f 10_eco.odb ]; then
+    if [ $status -eq 0 ] && [ -f ${stage}.odb ]; then
         cp $log.$attempt $log
         echo "eco_route: routed in attempt $attempt"
         exit 0
@@ -39,7 +41,7 @@ for attempt in 1 2 3 4 5 6 7 8; do
         exit 1
     fi
     echo "eco_route: attempt $attempt stopped at $pin"
-    echo "${pin%/*}" >> 10_eco_retry.txt
+    echo "${pin%/*}" >> ${stage}_retry.txt
 done
 
 echo "eco_route: no route after $attempt attempts"

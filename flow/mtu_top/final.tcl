@@ -6,7 +6,7 @@
 set top_corners {slow SS typical TT fast FF}
 source $::env(TOP_ROOT)/flow/mtu_top/setup.tcl
 set ::clock_tree_built 1
-load_stage 10_swap
+load_stage 10_slew
 file mkdir $out/reports
 
 # -----------------------------------------------------------------------------

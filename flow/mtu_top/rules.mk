@@ -161,13 +161,8 @@ top-10_eco_route:
 	$(call top_when_changed,$(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_route.sh $(TOP_FLOW)/setup.tcl $(TOP_OUT)/10_eco_pre.odb,$(TOP_OUT)/10_eco_route.stamp)
 
 top-10_eco_route-run:
-	cd $(TOP_OUT) && $(TOP_ENV) $(TOP_FLOW)/eco_route.sh openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
-	    $(TOP_FLOW)/eco_route.tcl > $(TOP_OUT)/logs/10_eco_route_attempts.log 2>&1
-
-# The router's pass limit and thread count change its result, so they join
-# the inputs of its stages.
-top-10_drt top-10_eco_route: TOP_STAMP_EXTRA = passes=$(TOP_DRT_ITERATIONS) threads=$(TOP_DRT_THREADS)
-top-10_drt-run top-10_eco_route-run: TOP_THREADS = $(TOP_DRT_THREADS)
+	cd $(TOP_OUT) && $(TOP_ENV) TOP_ROUTE_STAGE=10_eco $(TOP_FLOW)/eco_route.sh openroad -no_init -no_splash -exit \
+	    -threads $(TOP_THREADS) $(TOP_FLOW)/eco_route.tcl > $(TOP_OUT)/logs/10_eco_route_attempts.log 2>&1
 
 # Flavour swaps for slew and setup on the final routes, chosen in one
 # session and applied to the router's database in another (swap.tcl).
@@ -179,7 +174,24 @@ top-10_swap-run:
 	$(TOP_OPENROAD) $(TOP_FLOW)/swap.tcl > $(TOP_OUT)/logs/10_swap.log 2>&1
 	$(TOP_OPENROAD) $(TOP_FLOW)/swap_apply.tcl > $(TOP_OUT)/logs/10_swap_apply.log 2>&1
 
-$(eval $(call top_stage,11_final,final.tcl,$(TOP_OUT)/10_swap.odb $(TOP_BANK_LIB_TT)))
+# Buffers on the nets that the swaps left over the slew limit, and the
+# detailed route of the nets that they change
+$(eval $(call top_stage_extracted,10_slew_pre,slew.tcl,10_swap,$(TOP_BANK_LIB_SS) $(TOP_BANK_LIB_TT) $(TOP_BANK_LIB_FF)))
+
+.PHONY: top-10_slew_route top-10_slew_route-run
+top-10_slew_route:
+	$(call top_when_changed,$(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_route.sh $(TOP_FLOW)/setup.tcl $(TOP_OUT)/10_slew_pre.odb,$(TOP_OUT)/10_slew_route.stamp)
+
+top-10_slew_route-run:
+	cd $(TOP_OUT) && $(TOP_ENV) TOP_ROUTE_STAGE=10_slew $(TOP_FLOW)/eco_route.sh openroad -no_init -no_splash -exit \
+	    -threads $(TOP_THREADS) $(TOP_FLOW)/eco_route.tcl > $(TOP_OUT)/logs/10_slew_route_attempts.log 2>&1
+
+# The router's pass limit and thread count change its result, so they join
+# the inputs of its stages.
+top-10_drt top-10_eco_route top-10_slew_route: TOP_STAMP_EXTRA = passes=$(TOP_DRT_ITERATIONS) threads=$(TOP_DRT_THREADS)
+top-10_drt-run top-10_eco_route-run top-10_slew_route-run: TOP_THREADS = $(TOP_DRT_THREADS)
+
+$(eval $(call top_stage,11_final,final.tcl,$(TOP_OUT)/10_slew.odb $(TOP_BANK_LIB_TT)))
 
 .PHONY: top-cts top-route top-final top-gds top-gds-run top-final-image top-final-image-run
 
@@ -193,6 +205,8 @@ top-route: top-cts
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-10_eco
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-10_eco_route
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-10_swap
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-10_slew_pre
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-10_slew_route
 
 top-final: top-route
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/rules.mk top-11_final

@@ -27,7 +27,8 @@ FLAT_STA      := python3 $(ROOT)/scripts/flat_sta.py
 TOP_FLOORPLAN := openroad -python -exit $(ROOT)/scripts/check_top_floorplan.py
 VT_SHARE      := python3 $(ROOT)/scripts/vt_share.py
 
-OWN_CHECKS := check-flat check-top-floorplan check-vt check-power-sources check-scan-shift-bank check-scan-shift-top check-reset-x
+OWN_CHECKS := check-flat check-top-floorplan check-vt check-power-sources check-router check-scan-shift-bank check-scan-shift-top \
+              check-reset-x
 
 .PHONY: check-own check-own-fail $(OWN_CHECKS)
 
@@ -77,6 +78,20 @@ check-power-sources:
 	$(POWER_SOURCES) --check $(ROOT)/build/mtu_top/bumps.txt $(ROOT)/signoff/mtu_top.toml
 
 # -----------------------------------------------------------------------------
+# Router markers at the top
+# -----------------------------------------------------------------------------
+
+# Stands in for the markers of sign-off's routing check at the top, whose
+# count there depends on the box that each checker session is given. The
+# last route of the top is that of the slew stage.
+ROUTER_MARKERS := python3 $(ROOT)/scripts/router_markers.py
+TOP_ROUTE_LOG  ?= $(ROOT)/build/mtu_top/logs/10_slew_route.log
+TOP_ROUTE_DRC  ?= $(ROOT)/build/mtu_top/reports/10_slew_drc.rpt
+
+check-router:
+	$(ROUTER_MARKERS) $(TOP_ROUTE_LOG) $(TOP_ROUTE_DRC) $(CHECKS_OUT)/router_markers.json
+
+# -----------------------------------------------------------------------------
 # Each check fails on a bad input
 # -----------------------------------------------------------------------------
 
@@ -121,6 +136,8 @@ FAIL_BUMPS := $(POWER_SOURCES) --check $(CASES)/moved_bump.txt $(ROOT)/signoff/m
 
 FAIL_VT := $(VT_SHARE) $(CASES)/slvt_heavy_top.v $(CASES)/late_clock_bank.v $(FAIL_OUT)/vt_share.json
 
+FAIL_ROUTER := $(ROUTER_MARKERS) $(CASES)/router_capped.log $(CASES)/router_capped.rpt $(FAIL_OUT)/router_markers.json
+
 check-own-fail: check-sim-fail
 	$(call expect_failure,flat,$(FAIL_FLAT),^FAIL  SS hold WNS -,^FAIL  TT insertion .* at capture/CLK)
 	$(call expect_failure,flat-spef,$(FAIL_SPEF),no SPEF .*late_clock_top_SS.spef)
@@ -128,3 +145,4 @@ check-own-fail: check-sim-fail
 	$(call expect_failure,top-outline,$(FAIL_OUTLINE),^FAIL  outline .*ratio 2.197,^FAIL  utilization .*14.9%)
 	$(call expect_failure,vt-share,$(FAIL_VT),^FAIL  SLVT 41.4%)
 	$(call expect_failure,power-sources,$(FAIL_BUMPS),^power_sources: FAIL)
+	$(call expect_failure,router,$(FAIL_ROUTER),^router_markers: FAIL. 2 violations after pass 3,^FAIL  Lef58EolKeepOut M2: 1)

@@ -65,8 +65,10 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 041,2026-12-27,baf8475 (RTL of fedb50e),mtu_top,repair on the routes and its route (first attempt),,,,,,,repair as in run 040 (52 new scan-enable nets); router stopped twice with DRT-1231 in pass 2 after 6301 and 626 markers (u_ring limit_q[2][28]/SI then stat_data[154]/D); about 75 min an attempt; third attempt stopped
 041,2026-12-27,077e4fe (RTL of fedb50e),mtu_top,repair on the routes and its route (second attempt),,,,,,,same repair with every signal net of a touched instance cleared (14838 wires); router stopped with DRT-1231 at the start of pass 2 after 26689 and 1620 markers (u_xbar g_queue[4] out[18]/SI on a cleared scan-enable net); stage returned to the form of run 038
 042,2026-12-27,65ba234 (RTL of fedb50e),mtu_top,repair on the routes and full route,0.0059,0,0.0073,,0,,trimmed database of run 037; 707 tie cells; 135 buffers on 212 scan tree nets at 20% margin; 3035 hold buffers at 15 ps; every wire removed; router passes 47864 9156 5751 184 0 markers in 187 min at 12 threads; peak 43.0 GB
-042,2026-12-27,f4dde7a (RTL of fedb50e),mtu_top,final,-0.0013,-0.0013,0.0076,,,,flow extraction: 114 slew misses over all corners (109 pins at SS in a scratch session, worst 0.393 ns); skew 88.3 ps SS; insertion 546.9 ps SS; stopped after its outputs in the fanout count (segmentation fault)
+042,2026-12-27,f4dde7a (RTL of fedb50e),mtu_top,final,-0.0013,-0.0013,0.0076,,,,flow extraction: 114 slew misses over all corners (109 pins at SS in a scratch session; worst 0.393 ns); skew 88.3 ps SS; insertion 546.9 ps SS; stopped after its outputs in the fanout count (segmentation fault)
 042,2026-12-27,f4dde7a (RTL of fedb50e),mtu_top,signoff (groups; partial),-0.0013,,0.0076,,,,copy of the final database; design structure equiv crossings rtl placement grid lvs macros power corners parasitics pass; slack: setup -1.3 ps SS on one path (1 of 27650 endpoints); electrical: slew 109 pins SS 51 TT 56 FF in both modes; routing drc ir clocks sdc constrained exceptions and own checks not ended at the record
 043,2026-12-27,f4d9cf8 (RTL of fedb50e),mtu_top,flavour swaps on the routes,0.0192,0,0.0073,,,17953,routed database of run 042; 21 slew drivers and 1 setup cell to SLVT (24.9% SLVT); 108 to 80 pins over the slew limit at some corner on the stage's extraction; no cell restored for hold
 043,2026-12-27,f4d9cf8 (RTL of fedb50e),mtu_top,final,0.0147,0,0.0076,,,,84 slew misses over all corners on the flow's extraction; skew 88.3 ps SS; insertion 546.9 ps SS
 043,2026-12-27,f4d9cf8 (RTL of fedb50e),mtu_top,signoff (whole run),0.0147,0,0.0076,,,,lock design structure equiv rtl crossings placement grid macros lvs drc power parasitics corners pass; slack fails only on the stale pending row; electrical slew 66 pins SS 41 TT 56 FF in both modes; bench coverage mutants gatesim size open on their rows
+044,2026-12-27,5045835 (RTL of fedb50e),mtu_top,routing check on strips and boxes,,,,,12,,final database of run 043; the check's own tile script: strip x 39.357-72.313 um 12 markers; same strip y 52-58 um 0; column x 41.8-47.8 um 5; 6 um square 0; one marker inside a continuous M2 rectangle in the GDS; tool fault
+044,2026-12-27,d74769f (RTL of fedb50e),mtu_top,slew stage (route not ended),0.0192,0,0.0073,,,,swap database of run 043; 80 pins on 24 nets to 0 on estimates; 29 buffers 3 resized 3 port buffers; 15 cells moved off partition rows; 29 wires removed; machine replaced in pass 0 of its route

@@ -35,10 +35,16 @@ Electrical stays open with 66 pins over the slew limit at SS, 41 at TT
 and 56 at FF (run 038: 1,389 at SS). Bench, coverage, mutants and
 gate-level runs stay open on the two_stores run, and size on the top's
 cell count. The routing check had found 157 markers, 150 of them in the
-west column, after four hours, where the router of run 042 had ended with none, and
-had not ended; its cause is open. Every own check of the project passes
-on run 043. The rest of the whole run is given below as far as it had
-ended at this commit.
+west column, after four hours, where the router of run 042 had ended with
+none. Run 044 showed that the checker's markers on the top depend on the
+box that each of its sessions is given, so routing is open as a fault of
+the tool, and `check-router` reads the flow's own router instead. Every
+own check of the project passes on run 043. Run 044 adds a slew stage
+with new cells after the swap stage, which removed all 80 pins over the
+slew limit on its estimates, but its route was cut off when the machine
+was replaced, and no figure of this README comes from it yet. The
+rebuild of both levels from a clean checkout of 275eda8 by `make -j 2
+signoff` had not ended at this commit.
 
 ## Targets and results
 
@@ -62,14 +68,14 @@ views are estimates.
 | clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +30.6 ps routed, extracted parasitics | run 111 |
 | clk, top | as above | +14.7 ps at SS in both modes (`signoff`, run 043; run 042: -1.3 ps on one path); +12.6 ps at SS in flat timing across the hierarchy (`flat_sta.py`, run 043) | runs 042, 043 |
 | Hold at SS and FF | no violation | partition +6.5 ps at FF; top +7.6 ps at FF, +22.8 ps at TT, +35.8 ps at SS in both modes (`signoff`, run 043; run 037: -24.8 ps at FF); +1.8 ps at FF, +16.7 ps at TT, +33.2 ps at SS in flat timing (`flat_sta.py`, run 043) | runs 111, 043 |
-| Slew | Liberty's limit (0.32 ns) | partition clean; top 66 pins over at SS, 41 at TT, 56 at FF in both modes, worst 0.393 ns (`signoff`, whole run, run 043), open; run 042: 109 at SS; run 038: 1,389 at SS | runs 111, 038, 042, 043 |
+| Slew | Liberty's limit (0.32 ns) | partition clean; top 66 pins over at SS, 41 at TT, 56 at FF in both modes, worst 0.393 ns (`signoff`, whole run, run 043), open; the slew stage of run 044 leaves none of its 80 on its estimates, before its route (not ended); run 042: 109 at SS; run 038: 1,389 at SS | runs 111, 038, 042, 043, 044 |
 | Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 538.7 ps at SS, 435.3 ps at TT, 382.6 ps at FF over 35,536 registers and 96 macros, partitions included (`flat_sta.py`) | runs 111, 043 |
 | Skew | at most 100 ps | partition 45.0 ps at SS; top 80.1 ps at SS, 69.7 ps at TT, 66.6 ps at FF across the hierarchy (`flat_sta.py`) | runs 111, 043 |
 | SLVT share | at most 32% of cells | partition 24.2% routed; top 24.9% of its own 138,999 cells (flow); 24.5% of 320,495 cells of the routed top with eight partition copies (`vt_share.py`) | runs 111, 043 |
 | Partition utilization | 53% | 53.0% (`check_top_floorplan.py`) | runs 111, 043 |
 | Top channels | at most 12 um | 10.31 um (`check_top_floorplan.py` on the final database) | run 043 |
 | Top outline | 2:1 | ratio 2.000, 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 043 |
-| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the repair stage's full route to the router's end with no marker (run 042); `signoff`'s routing check passed on run 038 and had found 157 markers on run 043 (150 in the west column) when it was stopped unfinished, open | runs 111, 038, 042, 043 |
+| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the repair stage's full route to the router's end with no marker (run 042); `signoff`'s routing check passed on run 038 and had found 157 markers on run 043 (150 in the west column) when it was stopped unfinished; its markers depend on the box given to each checker session (run 044), open as a fault of the tool | runs 111, 038, 042, 043, 044 |
 | Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038) | runs 111, 038, 039 |
 | DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 043 (the deck on 673 of 3,362 windows; 647,417 markers in 19 rules that stock blocks break too, which sign-off does not judge); run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 038, 039, 043 |
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
@@ -125,7 +131,9 @@ Closed at this commit:
   SPEFs of its whole `signoff run`: flat timing, clock insertion and skew
   across the hierarchy, the top floorplan, the SLVT share, the
   drop-analysis feed points, the scan shift of all 48 chains and the
-  four-state reset check.
+  four-state reset check. The router marker check, added in run 044,
+  passed on the log and DRC report of run 042's route, the last route of
+  that database.
 
 Open, with their rows in signoff/pending where `signoff` judges them, and
 under keys without a colon for the project's own checks:
@@ -140,24 +148,29 @@ under keys without a colon for the project's own checks:
   run 042 rebuilt). Their drivers are SLVT already or are partition
   outputs: two scan-enable nets of 64 loads each that the repair
   estimated on placement wires, 13 single wires from partition outputs,
-  and a few gates behind SLVT drivers. Each needs a split net or a buffer,
-  so new cells and another route of the top.
-- The routing check of run 043's whole run, the router's checker run
-  afresh in strips on wires read back from a DEF, found 157 markers in its
-  first eight strips (x below 392.8 um, 150 of them in the west column),
-  on M2 to M6, mostly end-of-line keep-outs, and had not ended at landing. The router of run 042 ended
-  with none, and `drt::check_drc` on small boxes around four markers
-  finds none on the flow's databases. The cause is not known.
+  and a few gates behind SLVT drivers. The slew stage of run 044 buffers
+  these nets (29 buffers, 3 of them beside partition edges) and leaves
+  none over on its estimates. Its route, the final stage and sign-off on
+  it have not run.
+- The routing check (signoff/pending, `mtu_top:routing:rules/*`) is open
+  as a fault of the tool. The router's checker, run afresh in strips on
+  wires read back from a DEF, found 157 markers in the first eight
+  strips of run 043's whole run. In run 044, one strip gave its 12
+  markers again, the same strip cut to 6 um of height gave none, and a
+  marker that a 6 um column kept lies inside one continuous M2
+  rectangle of the GDS. `check-router` stands in for it with the flow's
+  own router, which ended with no marker in run 042.
 - The top is far over its planned size (specification, section 12).
 - The partition's recorded run is SIGNOFF OPEN on the two_stores items,
   which keeps the top's `levels` check open.
 - Partition hold at FF is +6.5 ps alone and +1.7 ps in flat timing across
   the hierarchy (run 038), which leaves almost no margin for a later
   change of the partition or its views.
-- `make signoff` has not been run through from a clean checkout. The
-  top's first whole `signoff run` is run 043's; its routing, ir,
-  exceptions and levels checks had not ended at this commit, and the
-  figures of run 038 stand for ir and routing above.
+- `make signoff` has not been run through from a clean checkout. Its
+  first such run, `make -j 2 signoff` from a checkout of 275eda8, had
+  not ended at this commit. The top's first whole `signoff run` is run
+  043's; its routing, ir, exceptions and levels checks had not ended at
+  its landing, and the figures of run 038 stand for ir above.
 
 ## Use
 
@@ -180,7 +193,9 @@ minutes.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on `mtu_bank`
 and `mtu_top`, and runs the project's own checks, and fails if any of them
-fails. It takes hours and runs outside CI. The top's detailed router runs
+fails. It takes hours and runs outside CI. Under `make -j 2 signoff` the
+top's synthesis and placement run beside the partition's clock tree and
+routing. The top's detailed router runs
 alone at 12 threads and needs about 43 GB; it reached its own end, with no
 marker, after five passes in 2 hours 26 minutes (run 037).
 `TOP_DRT_ITERATIONS=N` caps it after pass N (counted from 0), as runs 035
@@ -192,7 +207,11 @@ wire, and its router (`top-10_eco_route`) routes the whole top again from
 the guides, in 187 minutes alone at 12 threads (run 042). The swap stage
 (`top-10_swap`) then moves the drivers of nets over the slew limit and the
 cells of paths near the setup limit to SLVT on those routes, in about 30
-minutes, so `top-final` takes about seven and a half hours after placement.
+minutes. The slew stage (`top-10_slew_pre`) buffers the nets still over
+the slew limit and removes only their wires, and its router
+(`top-10_slew_route`) routes them again among the kept wires. Without
+the slew stage's route, whose time is not yet known, `top-final` takes
+about seven and a half hours after placement.
 `scripts/path_excerpts.py` writes the worst setup and hold path of each mode
 and corner from a sign-off run's timing reports (runs/043_paths.txt). Other targets: `make model`
 (Murphi models, outside CI), `make bank-final`, `make views`, `make
@@ -228,6 +247,7 @@ The checks are listed in the following table.
 | Scan shift | A walking one and a random word through every chain of each level in Icarus, with data inputs left unknown | Each chain shifts exactly its length | `scan_shift.py` |
 | Reset | Four-state simulation of the top with eight partition copies, started from an unknown state with both resets held for 8 clk cycles | No control output unknown from cycle 8 | `reset_xcheck.py` |
 | Drop-analysis feed points | The [power] sources of the top's sign-off configuration against the bumps that the grid stage draws | Every bump fed at its three points, nothing else | `power_sources.py` |
+| Router markers (stands in for `signoff`'s routing check at the top, a pending fault of the tool) | The last pass of the slew stage's detailed route in its log, and the router's DRC report | No marker, every line read | `router_markers.py` |
 
 Neither level's SDC limits the clock-path slew (it has no
 `set_max_transition -clock_path`), so no slew check is written. The
@@ -248,6 +268,7 @@ the expected line. The cases are listed in the following table.
 | Scan shift | `scan_cut_bank.v`, chain 2 cut by a tie cell | `FAIL chain 2: cut at tie_cell` |
 | Reset | `reset_unreset_top.v`, a valid flop without reset | `FAIL viol_valid: never known` |
 | Feed points | `moved_bump.txt`, two bumps that the configuration does not list | `power_sources: FAIL` |
+| Router markers | `router_capped.log` and `router_capped.rpt`, a route capped after pass 3 with two markers | `router_markers: FAIL, 2 violations after pass 3` |
 
 ## Layout of the repository
 

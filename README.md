@@ -183,11 +183,9 @@ on `mtu_top`, the partition flow through placement with
 `scripts/check_floorplan.py`, the top's synthesis, and `signoff run --early`
 on both levels. CI calls it as `make -j 4 ci`, so the top's synthesis, which
 reads views of the partition written once its pins and grid are placed, runs
-beside the partition's placement. It took 19.6 minutes on a clean
-checkout of commit 9a86cf2, with an empty HOME, beside a whole `signoff
-run` of the top on the same machine; the commits after it change only
-this README, the run records and rows of signoff/pending for checks that
-CI does not run. Mutants are not in CI, because
+beside the partition's placement. It took 29 minutes on a clean
+checkout of commit 275eda8, with an empty HOME, at low priority beside a
+build of both levels on the same machine. Mutants are not in CI, because
 their check refuses while `two_stores` fails and a run takes about 30
 minutes.
 

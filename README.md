@@ -44,7 +44,10 @@ with new cells after the swap stage, which removed all 80 pins over the
 slew limit on its estimates, but its route was cut off when the machine
 was replaced, and no figure of this README comes from it yet. The
 rebuild of both levels from a clean checkout of 275eda8 by `make -j 2
-signoff` had not ended at this commit.
+signoff` (run 045) gave the partition's figures of run 111 again, and
+its `signoff run` is SIGNOFF OPEN on the two_stores items only. The top
+of that rebuild had reproduced runs 036 and 037 through the detailed
+router's end with no marker and had not ended at this commit.
 
 ## Targets and results
 
@@ -104,7 +107,9 @@ Closed at this commit:
 - Partition flow to GDS and its full `signoff run`, recorded in
   runs/signoff.csv and judged again on the current RTL files (run 114). It
   fails only on the items that `two_stores` holds open (bench, coverage,
-  mutants, gate-level runs).
+  mutants, gate-level runs). Rebuilt from a clean checkout of 275eda8
+  (run 045), it gives the same figures, and its `signoff run` passes 24
+  checks, record included, with only those four open.
 - Placed timing of both levels within the goal of -62 ps at SS: the top of
   run 035 places with no failing endpoint (+2.4 ps, 24.5% SLVT), as does
   run 036 (+0.5 ps).
@@ -167,8 +172,10 @@ under keys without a colon for the project's own checks:
   the hierarchy (run 038), which leaves almost no margin for a later
   change of the partition or its views.
 - `make signoff` has not been run through from a clean checkout. Its
-  first such run, `make -j 2 signoff` from a checkout of 275eda8, had
-  not ended at this commit. The top's first whole `signoff run` is run
+  first such run, `make -j 2 signoff` from a checkout of 275eda8 (run
+  045), had built the partition and the top through the detailed router
+  and had not ended at this commit. Every stage reproduced its earlier
+  run exactly. The top's first whole `signoff run` is run
   043's; its routing, ir, exceptions and levels checks had not ended at
   its landing, and the figures of run 038 stand for ir above.
 

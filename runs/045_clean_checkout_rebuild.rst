@@ -75,11 +75,20 @@ peak of 43.6 GB, and its passes left the markers of run 037 again:
 Every stage so far has reproduced its earlier run exactly at the pinned
 thread counts.
 
+The trim stage took 13 minutes and gave run 037's result again:
+
+.. code-block:: text
+
+   trim: round 2, skew 85.0 ps (459.2 to 544.3)
+   trim: 71 cells change flavour
+   cells 135161, area 17656 um2, SLVT 34558 (25.6%)
+
 Not run
 -------
 
-The trim stage started at 22:39. The stages after it (repair and its
-full route, swaps, the slew stage and its route, final, GDS), the top's
+The repair stage started at 22:52 and was in its hold repair at the time
+of this record. The stages after it (the repair's full route, swaps, the
+slew stage and its route, final, GDS), the top's
 ``signoff run`` and the own checks had not run at the time of this
 record, and a stop of the session ends the build. Since every stage is
 kept with a hash of its inputs, a later ``make -j 2 signoff`` in the same

@@ -86,9 +86,15 @@ The trim stage took 13 minutes and gave run 037's result again:
 Not run
 -------
 
-The repair stage started at 22:52 and was in its hold repair at the time
-of this record. The stages after it (the repair's full route, swaps, the
-slew stage and its route, final, GDS), the top's
+The repair stage ran from 22:52 to 23:39 and ended with:
+
+.. code-block:: text
+
+   eco: 4077 instances new, moved or resized; 7360 nets touched; 135972 wires removed
+
+Its full route had just started at the time of this record. The stages
+after the repair (its full route, swaps, the slew stage and its route,
+final, GDS), the top's
 ``signoff run`` and the own checks had not run at the time of this
 record, and a stop of the session ends the build. Since every stage is
 kept with a hash of its inputs, a later ``make -j 2 signoff`` in the same

@@ -73,4 +73,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 044,2026-12-27,5045835 (RTL of fedb50e),mtu_top,routing check on strips and boxes,,,,,12,,final database of run 043; the check's own tile script: strip x 39.357-72.313 um 12 markers; same strip y 52-58 um 0; column x 41.8-47.8 um 5; 6 um square 0; one marker inside a continuous M2 rectangle in the GDS; tool fault
 044,2026-12-27,d74769f (RTL of fedb50e),mtu_top,slew stage (route not ended),0.0192,0,0.0073,,,,swap database of run 043; 80 pins on 24 nets to 0 on estimates; 29 buffers 3 resized 3 port buffers; 15 cells moved off partition rows; 29 wires removed; machine replaced in pass 0 of its route
 045,2026-12-27,275eda8 (RTL of fedb50e),mtu_bank,rebuild from a clean checkout and signoff,0.0306,0,0.0065,,0,19545.7,make -j 2 signoff from a new checkout; partition figures equal to run 111; signoff run: SIGNOFF OPEN 24 passed; open bench coverage mutants gatesim (two_stores); record 16 of 16
-045,2026-12-27,275eda8 (RTL of fedb50e),mtu_top,rebuild from a clean checkout (through detailed route),,,,0,0,,placement +0.5 ps and global-route figures equal to run 036; router passes 47410 9756 5955 159 0 in 170 min at 12 threads; peak 43.6 GB; trim equal to run 037 (71 swaps; 17656 um2); repair and later stages not ended at the record
+045,2026-12-27,275eda8 (RTL of fedb50e),mtu_top,rebuild from a clean checkout (through detailed route),,,,0,0,,placement +0.5 ps and global-route figures equal to run 036; router passes 47410 9756 5955 159 0 in 170 min at 12 threads; peak 43.6 GB; trim equal to run 037 (71 swaps; 17656 um2); repair stage ended (4077 instances changed); its route and later stages not ended at the record

@@ -173,7 +173,7 @@ under keys without a colon for the project's own checks:
   change of the partition or its views.
 - `make signoff` has not been run through from a clean checkout. Its
   first such run, `make -j 2 signoff` from a checkout of 275eda8 (run
-  045), had built the partition and the top through the trim stage
+  045), had built the partition and the top through the repair stage
   and had not ended at this commit. Every stage reproduced its earlier
   run exactly. The top's first whole `signoff run` is run
   043's; its routing, ir, exceptions and levels checks had not ended at

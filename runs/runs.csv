@@ -74,3 +74,7 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 044,2026-12-27,d74769f (RTL of fedb50e),mtu_top,slew stage (route not ended),0.0192,0,0.0073,,,,swap database of run 043; 80 pins on 24 nets to 0 on estimates; 29 buffers 3 resized 3 port buffers; 15 cells moved off partition rows; 29 wires removed; machine replaced in pass 0 of its route
 045,2026-12-27,275eda8 (RTL of fedb50e),mtu_bank,rebuild from a clean checkout and signoff,0.0306,0,0.0065,,0,19545.7,make -j 2 signoff from a new checkout; partition figures equal to run 111; signoff run: SIGNOFF OPEN 24 passed; open bench coverage mutants gatesim (two_stores); record 16 of 16
 045,2026-12-27,275eda8 (RTL of fedb50e),mtu_top,rebuild from a clean checkout (through detailed route),,,,0,0,,placement +0.5 ps and global-route figures equal to run 036; router passes 47410 9756 5955 159 0 in 170 min at 12 threads; peak 43.6 GB; trim equal to run 037 (71 swaps; 17656 um2); repair stage ended (4077 instances changed); its route and later stages not ended at the record
+045,2026-12-28,9ce8daf (RTL of fedb50e),mtu_top,repair route swaps and slew stage (rebuild),0.0192,0,0.0073,,0,,same build folder; repair route passes 47864 9156 5751 184 0 in 163 min at 12 threads equal to run 042; swap stage and slew stage equal to runs 043 and 044
+045,2026-12-28,9ce8daf (RTL of fedb50e),mtu_top,slew stage route and final,0.0169,0,0.0074,,0,,router passes 906 35 12 0 in 97 min at 12 threads; peak 44.2 GB; final flow extraction 36 slew misses over all corners (84 in run 043); 32 pins SS 27 TT 29 FF in OpenSTA on the final SPEF; two new wire buffers at 0.405 and 0.377 ns input slew; scan enable of u_xbar/g_queue[7]; skew 88.3 ps and insertion 546.9 ps SS
+045,2026-12-28,9ce8daf (RTL of fedb50e),mtu_bank,signoff again,0.0306,0,0.0065,,0,,make signoff in the same build folder; SIGNOFF OPEN 24 passed; open bench coverage mutants gatesim (two_stores); the chain was then stopped before the top's whole run
+045,2026-12-28,9ce8daf (RTL of fedb50e),mtu_top,signoff --only slack electrical,0.0169,0,0.0074,,,,final database of the slew stage; slack 36 of 36 pass; electrical slew 32 pins SS 27 TT 29 FF in both modes worst 0.405 ns; check-router top floorplan and feed points pass; whole run and netlist own checks not run

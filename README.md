@@ -10,9 +10,9 @@ over one AXI4 manager. It is built in ASAP7 at 800 MHz as the top level
 `mtu_top` with eight hardened copies of the partition `mtu_bank`, each holding
 twelve SRAM macros (96 in all).
 
-![Routed top mtu_top, run 043](doc/img/mtu_top_route.png)
+![Routed top mtu_top, run 045](doc/img/mtu_top_route.png)
 
-The picture shows the routed top of run 043 by unit, with its clock wires
+The picture shows the routed top of run 045 (after the slew stage) by unit, with its clock wires
 (white) and its M7 wires (blue): the eight partitions in two rows facing the
 119.88 um spine, the west column with intake, translation, bundle queue,
 policy and store queue, and the AXI manager in the east column. The placed
@@ -39,15 +39,15 @@ west column, after four hours, where the router of run 042 had ended with
 none. Run 044 showed that the checker's markers on the top depend on the
 box that each of its sessions is given, so routing is open as a fault of
 the tool, and `check-router` reads the flow's own router instead. Every
-own check of the project passes on run 043. Run 044 adds a slew stage
-with new cells after the swap stage, which removed all 80 pins over the
-slew limit on its estimates, but its route was cut off when the machine
-was replaced, and no figure of this README comes from it yet. The
-rebuild of both levels from a clean checkout of 275eda8 by `make -j 2
-signoff` (run 045) gave the partition's figures of run 111 again, and
-its `signoff run` is SIGNOFF OPEN on the two_stores items only. The top
-of that rebuild had reproduced runs 036 and 037 through the detailed
-router's end with no marker and had not ended at this commit.
+own check of the project passes on run 043. The rebuild of both levels
+from a clean checkout by `make -j 2 signoff` (run 045, flow of 275eda8
+and 9ce8daf) gave the partition's figures of run 111 and the top's of
+runs 036 to 044 again, and then routed the slew stage of run 044 to the
+router's end with no marker. On that final top, `signoff run --only
+slack,electrical` passes slack (setup +16.9 ps at SS, hold +7.4 ps at
+FF) and leaves 32 pins over the slew limit at SS, 27 at TT and 29 at
+FF, worst 0.405 ns. The top's whole `signoff run` and the own checks
+that read its netlist have not run on that database.
 
 ## Targets and results
 
@@ -56,6 +56,10 @@ table of runs and their records. The partition figures are from run 111
 (flow of 91550be, RTL of 97c96fd), recorded by run 112. The top's sign-off
 figures of run 043 come from a whole `signoff run` from a checkout of
 f4d9cf8 (RTL of fedb50e), and its worst paths are in runs/043_paths.txt.
+The top's figures of run 045 come from the final database that `make
+signoff` built from checkouts of 275eda8 and 9ce8daf (flow of 275eda8,
+RTL of fedb50e) and from `signoff run --only slack,electrical` at
+9ce8daf.
 Figures named as run 038 (flow of ae8fa25) were judged by `signoff run`
 in groups, and its own checks ran on its sign-off netlists and SPEFs. Run
 039 is that database with the M9 bump pads removed by the final stage.
@@ -69,16 +73,16 @@ views are estimates.
 | Hit latency | at most 9 cycles | 8 in `workload`; worst qualifying hit 9 over all runs | bench, fedb50e |
 | Two stores per bundle | 2.0 lookups per cycle | 1.000, open | bench `two_stores`, run 201 |
 | clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +30.6 ps routed, extracted parasitics | run 111 |
-| clk, top | as above | +14.7 ps at SS in both modes (`signoff`, run 043; run 042: -1.3 ps on one path); +12.6 ps at SS in flat timing across the hierarchy (`flat_sta.py`, run 043) | runs 042, 043 |
-| Hold at SS and FF | no violation | partition +6.5 ps at FF; top +7.6 ps at FF, +22.8 ps at TT, +35.8 ps at SS in both modes (`signoff`, run 043; run 037: -24.8 ps at FF); +1.8 ps at FF, +16.7 ps at TT, +33.2 ps at SS in flat timing (`flat_sta.py`, run 043) | runs 111, 043 |
-| Slew | Liberty's limit (0.32 ns) | partition clean; top 66 pins over at SS, 41 at TT, 56 at FF in both modes, worst 0.393 ns (`signoff`, whole run, run 043), open; the slew stage of run 044 leaves none of its 80 on its estimates, before its route (not ended); run 042: 109 at SS; run 038: 1,389 at SS | runs 111, 038, 042, 043, 044 |
+| clk, top | as above | +16.9 ps at SS in both modes (`signoff --only slack,electrical`, run 045); +14.7 ps at SS (`signoff`, run 043; run 042: -1.3 ps on one path); +12.6 ps at SS in flat timing across the hierarchy (`flat_sta.py`, run 043) | runs 042, 043 |
+| Hold at SS and FF | no violation | partition +6.5 ps at FF; top +7.4 ps at FF in both modes (`signoff --only slack,electrical`, run 045); +7.6 ps at FF, +22.8 ps at TT, +35.8 ps at SS in both modes (`signoff`, run 043; run 037: -24.8 ps at FF); +1.8 ps at FF, +16.7 ps at TT, +33.2 ps at SS in flat timing (`flat_sta.py`, run 043) | runs 111, 043 |
+| Slew | Liberty's limit (0.32 ns) | partition clean; top 32 pins over at SS, 27 at TT, 29 at FF in both modes, worst 0.405 ns, after the slew stage and its route (`signoff --only slack,electrical`, run 045), open; run 043: 66 at SS, 41 at TT, 56 at FF; run 042: 109 at SS; run 038: 1,389 at SS | runs 111, 038, 042, 043, 045 |
 | Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 538.7 ps at SS, 435.3 ps at TT, 382.6 ps at FF over 35,536 registers and 96 macros, partitions included (`flat_sta.py`) | runs 111, 043 |
 | Skew | at most 100 ps | partition 45.0 ps at SS; top 80.1 ps at SS, 69.7 ps at TT, 66.6 ps at FF across the hierarchy (`flat_sta.py`) | runs 111, 043 |
 | SLVT share | at most 32% of cells | partition 24.2% routed; top 24.9% of its own 138,999 cells (flow); 24.5% of 320,495 cells of the routed top with eight partition copies (`vt_share.py`) | runs 111, 043 |
 | Partition utilization | 53% | 53.0% (`check_top_floorplan.py`) | runs 111, 043 |
-| Top channels | at most 12 um | 10.31 um (`check_top_floorplan.py` on the final database) | run 043 |
+| Top channels | at most 12 um | 10.31 um (`check_top_floorplan.py` on the final database) | runs 043, 045 |
 | Top outline | 2:1 | ratio 2.000, 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 043 |
-| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the repair stage's full route to the router's end with no marker (run 042); `signoff`'s routing check passed on run 038 and had found 157 markers on run 043 (150 in the west column) when it was stopped unfinished; its markers depend on the box given to each checker session (run 044), open as a fault of the tool | runs 111, 038, 042, 043, 044 |
+| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the repair stage's full route to the router's end with no marker (runs 042, 045) and the slew stage's route likewise (`check-router`, run 045); `signoff`'s routing check passed on run 038 and had found 157 markers on run 043 (150 in the west column) when it was stopped unfinished; its markers depend on the box given to each checker session (run 044), open as a fault of the tool | runs 111, 038, 042, 043, 044 |
 | Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038) | runs 111, 038, 039 |
 | DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 043 (the deck on 673 of 3,362 windows; 647,417 markers in 19 rules that stock blocks break too, which sign-off does not judge); run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 038, 039, 043 |
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
@@ -120,7 +124,9 @@ Closed at this commit:
   route from the guides to the router's end (run 042), and the flavour
   swap stage on those routes (run 043), all part of `top-final`.
 - Top timing on the routes: `signoff`'s setup and hold pass in both modes
-  at SS, TT and FF on run 043 (setup +14.7 ps at SS, hold +7.6 ps at FF).
+  at SS, TT and FF on run 043 (setup +14.7 ps at SS, hold +7.6 ps at FF)
+  and on the final top of run 045 after the slew stage and its route
+  (setup +16.9 ps at SS, hold +7.4 ps at FF).
   The whole run at f4d9cf8 still fails slack, only on the pending row of
   run 042's miss, which 9a86cf2 removes. `signoff run --only
   slack,electrical` at 9a86cf2 passes slack (36 of 36 items).
@@ -147,16 +153,13 @@ under keys without a colon for the project's own checks:
   cycles (second review case 3). Because that run fails, the coverage,
   mutant and gate-level checks refuse to judge, and the figures above come
   from a copy of the configuration without it.
-- 66 pins at SS, 41 at TT and 56 at FF are over the slew limit on the
-  routed top of run 043, worst 0.393 ns (run 038: 1,389 at SS, on nets
-  behind tie cells and the scan-enable tree, which the repair stage of
-  run 042 rebuilt). Their drivers are SLVT already or are partition
-  outputs: two scan-enable nets of 64 loads each that the repair
-  estimated on placement wires, 13 single wires from partition outputs,
-  and a few gates behind SLVT drivers. The slew stage of run 044 buffers
-  these nets (29 buffers, 3 of them beside partition edges) and leaves
-  none over on its estimates. Its route, the final stage and sign-off on
-  it have not run.
+- 32 pins at SS, 27 at TT and 29 at FF are over the slew limit on the
+  routed top of run 045, worst 0.405 ns (run 043: 66, 41 and 56). The
+  slew stage, run on the swap stage's extraction, buffered the 24 nets
+  then over the limit and left none over on its estimates, but after its
+  route 28 scan-enable pins of the crossbar's request queue for bank 7
+  and the inputs of two long-wire buffers that it added are over. The
+  next repair must judge these nets on the routed extraction.
 - The routing check (signoff/pending, `mtu_top:routing:rules/*`) is open
   as a fault of the tool. The router's checker, run afresh in strips on
   wires read back from a DEF, found 157 markers in the first eight
@@ -172,10 +175,12 @@ under keys without a colon for the project's own checks:
   the hierarchy (run 038), which leaves almost no margin for a later
   change of the partition or its views.
 - `make signoff` has not been run through from a clean checkout. Its
-  first such run, `make -j 2 signoff` from a checkout of 275eda8 (run
-  045), had built the partition and the top through the repair stage
-  and had not ended at this commit. Every stage reproduced its earlier
-  run exactly. The top's first whole `signoff run` is run
+  first such run (run 045) built both levels to GDS, every stage that
+  had run before equal to its earlier run, and ran the partition's
+  `signoff run` and the
+  top's slack and electrical checks, but was stopped before the top's
+  whole `signoff run`, which would not have ended in the time
+  available. The top's first whole `signoff run` is run
   043's; its routing, ir, exceptions and levels checks had not ended at
   its landing, and the figures of run 038 stand for ir above.
 
@@ -211,12 +216,13 @@ repairs slew, hold and setup on the extracted routes and removes every
 wire, and its router (`top-10_eco_route`) routes the whole top again from
 the guides, in 187 minutes alone at 12 threads (run 042). The swap stage
 (`top-10_swap`) then moves the drivers of nets over the slew limit and the
-cells of paths near the setup limit to SLVT on those routes, in about 30
+cells of paths near the setup limit to SLVT on those routes, in about 15
 minutes. The slew stage (`top-10_slew_pre`) buffers the nets still over
 the slew limit and removes only their wires, and its router
-(`top-10_slew_route`) routes them again among the kept wires. Without
-the slew stage's route, whose time is not yet known, `top-final` takes
-about seven and a half hours after placement.
+(`top-10_slew_route`) routes them again among the kept wires, in 97
+minutes (run 045). From a clean checkout the top's synthesis, placement,
+tree and global route take about 70 minutes, and `top-final` about 9
+hours more at these thread counts (run 045).
 `scripts/path_excerpts.py` writes the worst setup and hold path of each mode
 and corner from a sign-off run's timing reports (runs/043_paths.txt). Other targets: `make model`
 (Murphi models, outside CI), `make bank-final`, `make views`, `make

@@ -225,13 +225,26 @@ Pins over the slew limit, FF        56               29
 Worst slew                          0.393 ns         0.405 ns
 ==================================  ===============  ===============
 
+The own checks that read sign-off's netlist were run on the netlist and
+SPEFs of that ``--only`` run and of the partition's run, each check on
+its own, and these passed:
+
+.. code-block:: text
+
+   vt_share: PASS, SLVT 24.5% of 320527 cells, limit 32%
+   scan_shift (mtu_bank): PASS, 4 chains, 2940 of 2940 scan flops stitched, longest 735, 4 shift cleanly
+   scan_shift (mtu_top): PASS, 44 chains, 36516 of 36516 scan flops stitched, longest 1084, 44 shift cleanly
+   reset_xcheck (mtu_top): PASS, 64 control outputs, 0 unknown after cycle 8, last known from cycle 4
+
 Not run
 -------
 
-The chain was stopped after the partition's ``signoff run``, before the
-top's whole ``signoff run``, which takes longer than the time left in
-the session. The top's whole run (lock, design, equiv, routing, drc,
-lvs, ir and the rest) and the own checks that read its netlist and
-SPEFs (flat timing, clock insertion, SLVT share, scan shift and reset)
-have not run on this database. ``make signoff`` in the same build
-folder goes on with them, since every stage is up to date.
+Flat timing and clock insertion across the hierarchy (``check-flat``)
+had finished its SS and TT sessions and not its FF session at the time
+of this record, so no figure of it comes from this database. The chain
+was stopped after the partition's ``signoff run``, before the top's
+whole ``signoff run``, which would not have ended in the time
+available. The top's whole run (lock, design, equiv, routing, drc, lvs,
+ir and the rest) and flat timing have not run on this database. ``make
+signoff`` in the same build folder goes on with them, since every
+stage is up to date.

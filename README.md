@@ -46,8 +46,9 @@ runs 036 to 044 again, and then routed the slew stage of run 044 to the
 router's end with no marker. On that final top, `signoff run --only
 slack,electrical` passes slack (setup +16.9 ps at SS, hold +7.4 ps at
 FF) and leaves 32 pins over the slew limit at SS, 27 at TT and 29 at
-FF, worst 0.405 ns. The top's whole `signoff run` and the own checks
-that read its netlist have not run on that database.
+FF, worst 0.405 ns. The SLVT share, scan shift and reset checks pass on
+its netlist. The top's whole `signoff run` and flat timing have not run
+on that database.
 
 ## Targets and results
 

@@ -27,6 +27,7 @@ module mtu_axi_manager (
 
   output logic          bus_err_valid,
   output logic [35:0]   bus_err_line,
+  input  logic [2:0]    bus_err_waiting,
 
   // AXI4 write address
   output logic          axi_awvalid,
@@ -267,8 +268,12 @@ module mtu_axi_manager (
   logic [7:0]   write_candidates;
   logic [7:0]   write_pick;
   logic         write_idle;
+  logic         write_room;
   logic         write_take;
   logic         capture;
+  logic [2:0]   waiting_q;
+  logic         bus_err_q;
+  logic [3:0]   unanswered;
 
   assign write_candidates = evict_pending_q & ~write_busy_q;
   assign write_pick       = round_robin(write_candidates, write_last_q);
@@ -276,7 +281,36 @@ module mtu_axi_manager (
   // One eviction at a time from grant to AXI issue, so the capture at the
   // third edge after a grant always finds the AW and W registers empty.
   assign write_idle = !(|evict_grant) && !(|grant_delay_q) && !(|grant_capture_q) && !awvalid_q && !wvalid_q;
-  assign write_take = (|write_candidates) && write_idle;
+
+  // Each granted eviction may fail, and the policy's queue of failed lines
+  // holds four. It empties only as bus records enter the violation queue,
+  // which waits on viol_ready, while axi_bready stays high, so the room is
+  // kept before the grant: no grant while the evictions granted and not yet
+  // answered (write_busy_q, cleared an edge after evict_done) and the lines
+  // waiting reach four. The queue's count is registered here, because the
+  // policy sits across the die. A line pushed at the edge that clears its
+  // busy bit is counted through bus_err_q until the registered count holds
+  // it, and a pop is seen an edge late, so the sum never falls below the
+  // true one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_q <= '0;
+      bus_err_q <= 1'b0;
+    end else begin
+      waiting_q <= bus_err_waiting;
+      bus_err_q <= bus_err_valid;
+    end
+  end
+
+  always_comb begin
+    unanswered = '0;
+    for (int b = 0; b < 8; b++) begin
+      unanswered = unanswered + {3'd0, write_busy_q[b]};
+    end
+  end
+
+  assign write_room = ({1'b0, unanswered} + {2'd0, waiting_q} + {4'd0, bus_err_q}) < 5'd4;
+  assign write_take = (|write_candidates) && write_idle && write_room;
   assign capture    = |grant_capture_q;
 
   always_ff @(posedge clk) begin

@@ -8,6 +8,8 @@ module mtu_intake
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 rst_port_n,
+  input  logic                 scan_mode,
 
   input  logic                 trace_valid,
   output logic                 trace_ready,
@@ -158,7 +160,21 @@ module mtu_intake
   logic [2:0]        e0_stores_next;
   logic [4:0]        seq_q;
 
-  assign trace_ready = ready_q & ~e0_block;
+  // trace_ready drops as soon as rst_n falls, ahead of the synchronous
+  // clear of ready_q, so that no bundle is taken at the first edge of a clk
+  // reset. A synchronizer of its own gates it, as the AXI manager's gates
+  // the AXI valids and readies, because the main one drives the synchronous
+  // reset of every register through a large tree.
+  logic rst_trace_n;
+
+  mtu_reset_sync u_port_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_port_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_trace_n)
+  );
+
+  assign trace_ready = ready_q & ~e0_block & rst_trace_n;
   assign accept      = trace_valid & trace_ready;
 
   assign first_issue = e0_valid & ~e0_second;

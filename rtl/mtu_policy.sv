@@ -34,6 +34,7 @@ module mtu_policy
   // Eviction errors
   input  logic                      bus_err_valid,
   input  logic [35:0]               bus_err_line,
+  output logic [2:0]                bus_err_waiting,
 
   // Violation port
   output logic                      viol_valid,
@@ -396,7 +397,8 @@ module mtu_policy
     .pop            (evict_take),
     .out_valid_next (evict_valid_next),
     .out_valid      (evict_valid),
-    .out_data       (evict_line)
+    .out_data       (evict_line),
+    .waiting        (bus_err_waiting)
   );
 
   // ---------------------------------------------------------------------------

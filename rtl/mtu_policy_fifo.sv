@@ -11,7 +11,8 @@ module mtu_policy_fifo (
   input  logic        pop,
   output logic        out_valid_next,
   output logic        out_valid,
-  output logic [35:0] out_data
+  output logic [35:0] out_data,
+  output logic [2:0]  waiting
 );
 
   logic [3:0][35:0] entry;
@@ -25,6 +26,7 @@ module mtu_policy_fifo (
   assign count_next     = count + {2'd0, push} - {2'd0, pop};
   assign out_valid_next = count_next != 3'd0;
   assign out_data       = entry[read_ptr];
+  assign waiting        = count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -50,7 +52,9 @@ module mtu_policy_fifo (
     end
   end
 
-  // Error pulses beyond four waiting records would be lost
+  // The AXI manager grants no eviction while the evictions granted and not
+  // yet answered and the lines waiting here reach four, so no push finds
+  // the queue full
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(push & ~pop & (count == 3'd4)));

@@ -13,7 +13,7 @@ module mtu_reset_sync (
   logic stage1;
   logic stage2;
 
-  // These two flops are the only ones in the design with an asynchronous reset
+  // Only the flops of the reset synchronizers have an asynchronous reset
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage1 <= 1'b0;

@@ -143,6 +143,7 @@ module mtu_top
   logic                       bus_written;
   logic                       bus_err_valid;
   logic [35:0]                bus_err_line;
+  logic [2:0]                 bus_err_waiting;
 
   // Bank side
   logic [BANKS-1:0]           req_valid;
@@ -178,6 +179,8 @@ module mtu_top
   mtu_intake u_intake (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .rst_port_n   (rst_n),
+    .scan_mode    (scan_mode),
     .trace_valid  (trace_valid),
     .trace_ready  (trace_ready),
     .trace_data   (trace_data),
@@ -339,6 +342,7 @@ module mtu_top
     .drain_error_take_next  (drain_error_take_next),
     .bus_err_valid          (bus_err_valid),
     .bus_err_line           (bus_err_line),
+    .bus_err_waiting        (bus_err_waiting),
     .viol_valid             (viol_valid),
     .viol_ready             (viol_ready),
     .viol_data              (viol_data),
@@ -418,6 +422,7 @@ module mtu_top
     .evict_error    (evict_error),
     .bus_err_valid  (bus_err_valid),
     .bus_err_line   (bus_err_line),
+    .bus_err_waiting (bus_err_waiting),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),
     .axi_awid       (axi_awid),

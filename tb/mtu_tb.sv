@@ -266,6 +266,9 @@ module mtu_tb;
   int           bundles_evaluated;
   int           records_since_reset;
   int           bus_records_since_reset;
+  bit [35:0]    evict_error_order[$];
+  bit [35:0]    evict_record_order[$];
+  int           reset_edge_handshakes;
   int           records_total;
   int           qualified;
   int           worst_latency;
@@ -453,6 +456,7 @@ module mtu_tb;
       if (verbose) $display("port: record %s", record_text(record));
       if (record[63]) begin
         bus_records_since_reset++;
+        if (!record[62]) evict_record_order.push_back(record[35:0]);
         if (expect_q.size() != 0)
           fail($sformatf("bus record %s between records of one bundle", record_text(record)));
         found = 1'b0;
@@ -1438,6 +1442,7 @@ module mtu_tb;
         viol_ready_percent = 100;
         quiesce();
       end
+      evict_errors_held();
       check_bus_record_timing();
       check_status();
     endtask
@@ -1666,6 +1671,7 @@ module mtu_tb;
     task automatic run_reset_clk();
       int first;
       start(standard_config());
+      reset_trace_edge();
       l2_latency_min = 20;
       l2_latency_max = 40;
 
@@ -1834,6 +1840,97 @@ module mtu_tb;
     endtask
 
     // 11. Two stores per bundle, and hits after a miss
+    // More than four failed write-backs while viol_ready is low. Every way
+    // of one set in each of the eight banks holds a dirty line of the
+    // write-error region; twelve reported alu records fill the violation
+    // queue and stall commit, and eight loads to a new line of that set
+    // evict eight dirty lines, each answered with an error three cycles
+    // after its W beat. Once viol_ready rises, each failed eviction must
+    // have its bus record, in the order of the B responses.
+    task automatic evict_errors_held();
+      bit [95:0] s[4];
+      int errors_before;
+      int records_before;
+      l2_latency_min   = 3;
+      l2_latency_max   = 3;
+      l2_ready_percent = 100;
+
+      for (int round = 0; round < 2; round++) begin
+        int set;
+        set = 40 + round;
+        for (int t = 0; t < 4; t++)
+          for (int half = 0; half < 2; half++) begin
+            for (int b = 0; b < 4; b++) s[b] = store(4'(CL_STORE_1 + b), 6'd0, address(BASE3, t, set, 4 * half + b, 1 + b));
+            push(s[0], s[1], s[2], s[3]);
+          end
+        quiesce();
+
+        errors_before  = l2_write_errors;
+        records_before = evict_record_order.size();
+        evict_error_order.delete();
+        viol_ready_percent = 0;
+        for (int k = 0; k < 3; k++) begin
+          for (int i = 0; i < 4; i++) s[i] = alu(CL_ALU_REPORT, 6'(urand(8)), 6'(urand(8)), 6'(urand(8)));
+          push(s[0], s[1], s[2], s[3]);
+        end
+        for (int half = 0; half < 2; half++) begin
+          for (int b = 0; b < 4; b++) s[b] = load(CL_QUIET, 6'd0, address(BASE0, 4, set, 4 * half + b, 0));
+          push(s[0], s[1], s[2], s[3]);
+        end
+        cycles(3000);
+        viol_ready_percent = 100;
+        quiesce();
+
+        if (l2_write_errors - errors_before != 8)
+          fail($sformatf("round %0d: %0d of 8 evictions failed", round, l2_write_errors - errors_before));
+        if (evict_record_order.size() - records_before != evict_error_order.size())
+          fail($sformatf("round %0d: %0d eviction bus records for %0d failed evictions", round,
+                         evict_record_order.size() - records_before, evict_error_order.size()));
+        else
+          foreach (evict_error_order[i])
+            if (evict_record_order[records_before + i] != evict_error_order[i]) begin
+              fail($sformatf("round %0d: eviction bus record %0d names line %09h, the B response came for %09h", round, i,
+                             evict_record_order[records_before + i], evict_error_order[i]));
+              break;
+            end
+      end
+    endtask
+
+    // rst_n falling between two clk edges while a bundle is offered and
+    // trace_ready is high: no bundle may be taken at the next edge. The
+    // monitor fails on trace_ready at any edge with rst_n low; this counts
+    // the handshakes as well.
+    task automatic reset_trace_edge();
+      real offsets[4] = '{0.4, 0.1, 0.625, 1.0};
+      reset_edge_handshakes = 0;
+      for (int k = 0; k < 12; k++) begin
+        longint start_cycle;
+        trace_q.delete();
+        for (int n = 0; n < 40; n++)
+          push(alu(CL_QUIET, 6'(urand(8)), 6'(urand(8)), 6'(urand(8))),
+               load(CL_QUIET, 6'd0, address(BASE0, urand(4), 60 + k, urand(8), urand(32))));
+        start_cycle = cycle;
+        do begin
+          @(posedge clk);
+          if (cycle - start_cycle > 2000) begin
+            fail("no cycle with a bundle offered and trace_ready high");
+            break;
+          end
+        end while (!(trace_valid && trace_ready && trace_q.size() > 2));
+        cycles(k % 3);
+        #(offsets[k % 4]);
+        rst_n = 1'b0;
+        repeat (8) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        trace_q.delete();
+        wait_trace_ready(2000);
+        quiesce();
+      end
+      if (reset_edge_handshakes != 0)
+        fail($sformatf("%0d of 12 resets took a bundle at a clk edge with rst_n low", reset_edge_handshakes));
+    endtask
+
     task automatic run_two_stores();
       int  first, last;
       real rate;
@@ -1945,10 +2042,12 @@ module mtu_tb;
 
     // Reset of the clk domain
     if (!rst_n) begin
-      // AXI is gated at once; trace_ready and viol_valid are registered and may last one more edge
+      // AXI and trace_ready are gated at once; viol_valid is registered and may last one more edge
       if (axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready)
         bench.fail("AXI valid or ready high during rst_n");
-      if (in_reset && trace_ready) bench.fail("trace_ready high during rst_n");
+      if (trace_valid && trace_ready) reset_edge_handshakes++;
+      if (trace_ready) bench.fail($sformatf("trace_ready high at a clk edge with rst_n low (%0s edge of the reset)",
+                                            in_reset ? "a later" : "the first"));
       if (in_reset && viol_valid) bench.fail("viol_valid high during rst_n");
       if (!in_reset) begin
         pending_q.delete();
@@ -1965,6 +2064,8 @@ module mtu_tb;
       in_reset = 1'b1;
       records_since_reset = 0;
       bus_records_since_reset = 0;
+      evict_error_order.delete();
+      evict_record_order.delete();
     end else if (in_reset) begin
       in_reset = 1'b0;
       release_cycle = cycle;
@@ -2038,6 +2139,7 @@ module mtu_tb;
     while (l2_evict_errors.size() > 0) begin
       bit [35:0] line;
       line = l2_evict_errors.pop_front();
+      evict_error_order.push_back(line);
       bus_expected.push_back({1'b1, 1'b0, 6'd0, 20'd0, line});
       model.forget_line(line);
     end

@@ -133,40 +133,14 @@ the handed-off netlist.
 7. Hand-off views
 =================
 
-``make views`` writes the hand-off views of both levels to the places given
-in the following table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - View
-     - ``mtu_top``
-     - ``mtu_bank``
-   * - GDS
-     - ``build/mtu_top/views/mtu_top.gds``
-     - ``build/mtu_bank/views/mtu_bank.gds``
-   * - LEF
-     - ``build/mtu_top/views/mtu_top.lef``
-     - ``build/mtu_bank/views/mtu_bank.lef``
-   * - Liberty
-     - ``build/mtu_top/views/mtu_top_{ss,tt,ff}.lib``
-     - ``build/mtu_bank/views/mtu_bank_{ss,tt,ff}.lib``
-   * - Netlist
-     - ``build/mtu_top/views/mtu_top.v``
-     - ``build/mtu_bank/views/mtu_bank.v``
-   * - SPEF
-     - ``build/mtu_top/views/mtu_top_{ss,tt,ff}.spef``
-     - ``build/mtu_bank/views/mtu_bank_{ss,tt,ff}.spef``
-   * - SDC
-     - ``build/mtu_top/views/mtu_top.{func,shift}.sdc``
-     - ``build/mtu_bank/views/mtu_bank.{func,shift}.sdc``
-
-The top netlist instantiates ``mtu_bank`` as a cell and the partition netlist
-the fakeram macros, so the chip needs the kit's fakeram views as well. At
-present ``make views`` builds only the LEF and Liberty views of
-``mtu_bank``. The other views follow with the routed flow of both levels,
-which is not yet built.
+``make views`` writes the partition's views to ``build/mtu_bank/views``:
+``mtu_bank.lef``, ``mtu_bank_{ss,tt,ff}.lib``, ``mtu_bank.v`` and
+``mtu_bank_{ss,tt,ff}.spef``. The GDS of each level is the flow's
+``build/mtu_bank/final.gds`` and ``build/mtu_top/final.gds``. The top's
+LEF, Liberty, netlist and SPEF views and the SDC views of both levels are
+not yet written; the README lists them among the open items. The top
+netlist instantiates ``mtu_bank`` as a cell and the partition netlist the
+fakeram macros, so the chip needs the kit's fakeram views as well.
 Each Liberty view is written in a session with one corner.
 
 8. Status

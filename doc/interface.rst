@@ -432,7 +432,9 @@ metadata line. The usage is summarized in the following table.
      - Nibble *n* of the line in bits 4n+3 to 4n
    * - Arbitration
      - Round robin over the banks, separately for reads and writes.
-       Evictions are granted one at a time, at most one every 5 cycles.
+       Evictions are granted one at a time, at most one every 5 cycles,
+       and none while the evictions granted and not yet answered and the
+       failed lines waiting for their bus records reach four.
    * - Channel order
      - AR independent of AW and W. ``axi_wvalid`` rises in the same cycle
        as ``axi_awvalid``, and each drops after its own handshake.
@@ -602,7 +604,8 @@ The counters count the events given in the following table.
      - A bank request, lookup or drain, whose first array read hits
    * - Miss
      - A bank request whose first array read misses. Its second read after
-       the fill is not counted again.
+       the fill is not counted again. A read dropped behind another
+       request's miss is not counted.
    * - Eviction
      - A dirty victim sent for write-back
    * - Instruction records
@@ -858,7 +861,13 @@ The bank raises ``evict_valid`` and holds it until it sees a one-cycle
 ``evict_grant`` pulse. The manager does not grant a bank again before it has
 returned ``evict_done`` to it, and it grants one eviction at a time. The next
 grant to any bank waits until the AW and W transfers of the previous one have
-been taken, so at most one eviction is granted every 5 cycles. The eight
+been taken, so at most one eviction is granted every 5 cycles. No grant is
+made while the evictions granted and not yet answered (a bank's busy flag is
+cleared the edge after its ``evict_done``) and the failed lines waiting in the
+policy's queue reach four, since that queue holds four and empties only as
+bus records enter the violation queue. The policy's count reaches the
+manager through a register, and the manager counts a line pushed at the edge
+that clears its busy flag from its own ``bus_err_valid``. The eight
 ``evict_line`` and ``evict_data`` buses are ORed in the spine, so a bank
 drives them only in its one cycle. The timing after a grant launched at edge
 *g* is given in the following table.
@@ -1011,9 +1020,11 @@ in the following table.
    * - Ring frames back to back
      - Each is handled in one ring_clk cycle. None is dropped.
    * - Ring frame during a clk reset or the bank walk
-     - Taken normally. A status read returns the last snapshot. An apply is
-       taken, and the clk side completes its copy once it has left reset.
-       That copy serves as the reload.
+     - Status and unmapped frames are taken, and a status read returns the
+       last snapshot. Shadow and apply frames are refused while the reload
+       that ``rst_n`` starts is in flight, until a few ring_clk cycles after
+       the clk side leaves reset. With ``shadow_dirty`` set no reload starts,
+       and an apply is taken and serves as the reload.
    * - ``rst_n`` alone during an apply or reload transfer
      - The clk side restarts and completes the transfer once it has left
        reset. The copy takes the shadow set as it was applied, because
@@ -1027,8 +1038,10 @@ in the following table.
      - Valids and readies drop at once. Outstanding transfers, queued stores,
        write-buffer lines and dirty lines are discarded.
    * - ``ring_rst_n`` alone during an apply
-     - The transfer is abandoned. The clk side keeps its live set, and
-       ``trace_ready`` returns. The shadow registers read 0.
+     - The transfer is abandoned. The clk side keeps the live set that it
+       holds: the old set, or the applied one when the copy was already
+       made. The ring side cannot tell which. ``trace_ready`` returns. The
+       shadow registers read 0.
    * - ``ring_rst_n`` alone during a reload
      - Once the ring domain leaves reset, the clk side receives the reset set.
    * - ``ring_rst_n`` alone during a status snapshot
@@ -1052,7 +1065,7 @@ derived in the Specification, section 7.3.
      - During reset
      - First transfer
    * - ``trace_ready``
-     - Low from the first clk edge after ``rst_n`` falls
+     - Low from the moment ``rst_n`` falls
      - In the first cycle in which ``trace_ready`` is high after the walk
        and the reload, about 260 clk cycles plus a few ring_clk cycles after
        release

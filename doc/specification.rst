@@ -283,13 +283,17 @@ as follows:
 * Bit 30 is set for each access of a request answered with an error. The
   nibbles of such an access that would come from the bank read 0, and nibbles
   supplied by an older store keep that store's tag.
+* The kind field carries the slot's kind code, 5 to 7 included, and the
+  data address field carries bits 14:2 of the slot's data address, for
+  every kind.
 
 A bus record is written for each failed eviction and each failed drain. The
 records of one bundle appear in slot order and bundles in program order. Bus
 records are inserted between bundles. A pending bus record is written before
 the head bundle commits, and a failed eviction goes before a failed drain.
 Failed evictions wait in a queue of four lines in the order their responses
-arrive, and failed drains are reported from the head of the store queue, in
+arrive (the AXI manager grants no eviction while the evictions granted and
+not yet answered and the lines waiting reach four, so none is lost), and failed drains are reported from the head of the store queue, in
 program order.
 
 2.6 Configuration
@@ -361,7 +365,8 @@ unchanged. Status reads are always served.
 ----------
 
 A bundle accepted at edge E0 writes its records into the violation queue at
-edge E8 when all its requests hit. The stages are listed in the following
+edge E8 when all its requests that look up a bank hit, and earlier when it
+has none (section 3.2). The stages are listed in the following
 table.
 
 .. list-table::
@@ -458,7 +463,12 @@ The hit latency of a bundle is the number of clk edges from the edge that
 accepts it (E0) to the edge that writes its first record into the violation
 queue (E8). It is 8, or 9 for a bundle that needs a second issue cycle or
 sends two requests to one bank in one cycle. The requirement is at most 9, so
-no stage can be added.
+no stage can be added. Only requests that look up a bank count. A slot
+without a load or store is done when its bundle slot is allocated, and an
+access outside every region is done at E3. A bundle without such a request
+writes its records at E3 (E6 when it has loads or stores, E7 with a second
+issue cycle) if it is the head bundle then, and a second issue cycle that
+carries only accesses outside every region adds no cycle.
 
 At the port the record is shown with ``viol_valid`` high in the cycle after
 that edge, when the violation queue was empty and ``viol_ready`` is high. It
@@ -893,8 +903,9 @@ released after two edges of its clock. All other flip-flops use synchronous
 reset or none, because the scan flip-flops of the kit have no asynchronous
 reset. The partitions receive the synchronized ``rst_n`` from the top. A
 second synchronizer of ``rst_n`` (``u_axi/u_reset_sync``) inside the AXI
-manager gates the AXI valid and ready outputs combinationally, so they
-drop as soon as ``rst_n`` falls. It has its own short net, because the main
+manager gates the AXI valid and ready outputs combinationally, and a third
+(``u_intake/u_port_reset_sync``) gates ``trace_ready``, so these drop as
+soon as ``rst_n`` falls. Each has its own short net, because the main
 synchronized reset drives every register of the clk domain through a large
 buffer tree that would otherwise lie on the output paths. ``scan_mode``
 bypasses every reset synchronizer. The live set and the status snapshot register
@@ -903,9 +914,10 @@ have no reset. The live set is not used before a copy has replaced it
 may read it.
 
 No port accepts a transfer while the logic behind it is in reset.
-``trace_ready``, ``viol_valid`` and all AXI valids and readies are low during
-a clk reset, and ``ring_in_valid`` is ignored while the synchronized ring
-reset is low.
+``trace_ready`` and all AXI valids and readies are low from the moment
+``rst_n`` falls, ``viol_valid`` is low from the first clk edge after it falls
+(a record taken at that edge is complete), and ``ring_in_valid`` is ignored
+while the synchronized ring reset is low.
 
 7.2 Reset of one domain or both
 -------------------------------
@@ -947,7 +959,9 @@ table.
      - ``ring_out_valid`` low, input ignored
    * - Transfer in flight
      - Restarted by the reload after the walk
-     - Abandoned, the clk side returns to idle without copying
+     - Abandoned. The clk side keeps the live set that it holds: the old
+       set, or the applied one when the copy was already made. The ring side
+       cannot tell which.
 
 After ``rst_n`` alone the banks walk their sets (about 260 cycles) and then
 return their credits. The clk domain requests the shadow set and keeps

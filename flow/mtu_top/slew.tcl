@@ -110,8 +110,10 @@ foreach net [$block getNets] {
 
 # The case analysis on the scan ports is lifted, since repair_design passes
 # over constant nets and the scan-enable nets are constant in this mode.
-# The margin of 20% allows for the new nets, which are estimated until they
-# are routed, as in the repair stage.
+# The margin of 40% allows for the new nets, which are estimated until they
+# are routed. At 20% (run 045) the routes of a repaired scan-enable net and
+# of two long-wire segments came out up to 0.405 ns, 27% over the limit,
+# where the stage's own estimate had left no pin over the limit.
 set held {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $repaired [$net getName]]} continue
@@ -120,7 +122,7 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 foreach net $held {
     $net setDoNotTouch 0

@@ -78,3 +78,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 045,2026-12-28,9ce8daf (RTL of fedb50e),mtu_top,slew stage route and final,0.0169,0,0.0074,,0,,router passes 906 35 12 0 in 97 min at 12 threads; peak 44.2 GB; final flow extraction 36 slew misses over all corners (84 in run 043); 32 pins SS 27 TT 29 FF in OpenSTA on the final SPEF; two new wire buffers at 0.405 and 0.377 ns input slew; scan enable of u_xbar/g_queue[7]; skew 88.3 ps and insertion 546.9 ps SS
 045,2026-12-28,9ce8daf (RTL of fedb50e),mtu_bank,signoff again,0.0306,0,0.0065,,0,,make signoff in the same build folder; SIGNOFF OPEN 24 passed; open bench coverage mutants gatesim (two_stores); the chain was then stopped before the top's whole run
 045,2026-12-28,9ce8daf (RTL of fedb50e),mtu_top,signoff --only slack electrical,0.0169,0,0.0074,,,,final database of the slew stage; slack 36 of 36 pass; electrical slew 32 pins SS 27 TT 29 FF in both modes worst 0.405 ns; check-router top floorplan and feed points pass; whole run and netlist own checks not run
+046,2026-12-28,e8142ab,mtu_top,bench (before and after the RTL mend),,,,,,,signoff --only lock design bench: RTL of a884493 with the new bench fails axi_errors (policy fifo assertion) and reset_clk misses ring (trace_ready at the first edge of a clk reset); RTL of e8142ab passes 11 of 12 runs (two_stores open)
+046,2026-12-28,27e7bda (RTL of 97c96fd),mtu_bank,rebuild from an empty build folder and signoff,0.0306,0,0.0065,,0,19545.7,figures of run 111 again; signoff run SIGNOFF OPEN 24 passed; open bench coverage mutants gatesim (two_stores); gatesim 22 of 24 with the new bench
+046,2026-12-28,27e7bda (RTL of e8142ab),mtu_top,place,-0.0026,-0.0035,,,,16819,2 failing endpoints (u_bank3/evt_miss to evt_miss_q[3]; intake to translate); 127782 cells; SLVT 24.2%; early sign-off checks on the synthesized top pass
+046,2026-12-28,27e7bda (RTL of e8142ab),mtu_top,cts,,,,,,,insertion 597.7 ps SS (estimate); skew 98.0 SS 101.2 FF (estimate); 1491 hold buffers
+046,2026-12-28,27e7bda (RTL of e8142ab),mtu_top,route (global),-0.0800,-9.859,-0.0197,3,,,overflow 3 at the channel mouth between u_bank2 and u_bank3 on the spine; 6 delay stages; skew 68.1 ps SS 58.5 FF; insertion 524.0 ps SS; worst endpoints trace_data into u_intake and u_xbar/g_queue[6] outputs

@@ -12,7 +12,7 @@ twelve SRAM macros (96 in all).
 
 ![Routed top mtu_top, run 045](doc/img/mtu_top_route.png)
 
-The picture shows the routed top of run 045 (after the slew stage) by unit, with its clock wires
+The picture shows the routed top of run 045 (RTL of fedb50e, after the slew stage) by unit, with its clock wires
 (white) and its M7 wires (blue): the eight partitions in two rows facing the
 119.88 um spine, the west column with intake, translation, bundle queue,
 policy and store queue, and the AXI manager in the east column. The placed
@@ -20,35 +20,34 @@ top of run 036, whose placement runs 037 to 043 route, is in
 [doc/img/mtu_top_place.png](doc/img/mtu_top_place.png), the routed
 partition of run 110 in [doc/img/mtu_bank_route.png](doc/img/mtu_bank_route.png).
 
-**The design is not signed off.** The partition is routed, filled, streamed
-and through a full `signoff run`, recorded in runs/signoff.csv. The top of
-run 043 (RTL of fedb50e, flow of f4d9cf8) is routed to the detailed
-router's end with no marker, trimmed in threshold flavour, repaired on
-the extracted routes, routed again in full from the guides (run 042), and
-swapped in threshold flavour on those routes for slew and setup. A whole
-`signoff run` of the top on it, from a checkout of f4d9cf8, passes lock,
-design, structure, equiv, rtl, crossings, placement, grid, macros, lvs,
-drc, power, parasitics, corners, sdc, clocks and constrained, with setup +14.7 ps at SS and hold
-+7.6 ps at FF in both modes. It fails slack only on the pending row that
-this run closes, which 9a86cf2 removes; slack alone at 9a86cf2 passes.
-Electrical stays open with 66 pins over the slew limit at SS, 41 at TT
-and 56 at FF (run 038: 1,389 at SS). Bench, coverage, mutants and
-gate-level runs stay open on the two_stores run, and size on the top's
-cell count. The routing check had found 157 markers, 150 of them in the
-west column, after four hours, where the router of run 042 had ended with
-none. Run 044 showed that the checker's markers on the top depend on the
-box that each of its sessions is given, so routing is open as a fault of
-the tool, and `check-router` reads the flow's own router instead. Every
-own check of the project passes on run 043. The rebuild of both levels
-from a clean checkout by `make -j 2 signoff` (run 045, flow of 275eda8
-and 9ce8daf) gave the partition's figures of run 111 and the top's of
-runs 036 to 044 again, and then routed the slew stage of run 044 to the
-router's end with no marker. On that final top, `signoff run --only
-slack,electrical` passes slack (setup +16.9 ps at SS, hold +7.4 ps at
-FF) and leaves 32 pins over the slew limit at SS, 27 at TT and 29 at
-FF, worst 0.405 ns. The SLVT share, scan shift and reset checks pass on
-its netlist. The top's whole `signoff run` and flat timing have not run
-on that database.
+**The design is not signed off.** The top's RTL changed at e8142ab,
+which mends two faults found by new bench cases: more than four failed
+write-backs while `viol_ready` was low lost their bus records, and
+`trace_ready` could still take a bundle at the first clk edge after
+`rst_n` fell. The partition's RTL is unchanged. The build machine had been
+replaced with no build folder left, so both levels are being laid out
+again from a clean build folder (run 046). The partition is rebuilt with
+the figures of run 111 and its `signoff run` is SIGNOFF OPEN (24 passed;
+only the two_stores items open). The top of the new RTL is placed
+(-2.6 ps at SS, two failing endpoints), has its clock tree, and its
+global route ends with 3 overflows at one channel mouth and -80.0 ps at
+SS; its detailed route was running at this commit. Its later stages, its `signoff run` and the own checks
+on it have not run at this commit.
+
+The top's layout figures below come from the previous RTL (fedb50e).
+The top of run 043 (flow of f4d9cf8) is routed, repaired on its
+extracted routes and swapped in threshold flavour; its whole `signoff
+run` passed lock, design, structure, equiv, rtl, crossings, placement,
+grid, macros, lvs, drc, power, parasitics, corners, sdc, clocks and
+constrained, with setup +14.7 ps at SS and hold +7.6 ps at FF in both
+modes, and failed slack only on a pending row later removed. The rebuild
+of that RTL from a clean checkout (run 045, flow of 275eda8 and 9ce8daf)
+added the slew stage and its route; on that final top `signoff run
+--only slack,electrical` passed slack (setup +16.9 ps at SS, hold
++7.4 ps at FF) and left 32 pins over the slew limit at SS, 27 at TT and
+29 at FF, worst 0.405 ns. The top's whole `signoff run` has not run on a
+final top with the slew stage, and the routing check of `signoff` has
+never run to its end on the top.
 
 ## Targets and results
 
@@ -61,17 +60,20 @@ The top's figures of run 045 come from the final database that `make
 signoff` built from checkouts of 275eda8 and 9ce8daf (flow of 275eda8,
 RTL of fedb50e) and from `signoff run --only slack,electrical` at
 9ce8daf.
-Figures named as run 038 (flow of ae8fa25) were judged by `signoff run`
+Every top layout figure below is of the RTL of fedb50e; run 046, which
+lays out the RTL of e8142ab, has no figure past its global route at this
+commit. Figures named as run 038 (flow of ae8fa25) were judged by `signoff run`
 in groups, and its own checks ran on its sign-off netlists and SPEFs. Run
 039 is that database with the M9 bump pads removed by the final stage.
-The bench, coverage and mutant figures are from fedb50e. Figures that rest
+The bench figures are from e8142ab, the coverage and mutant figures from
+fedb50e (not run again on e8142ab). Figures that rest
 on placement parasitics, ideal clocks or the typical-only fakeram timing
 views are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Lookup rate | at least 2.0 per cycle | 2.000 | bench `workload`, fedb50e |
-| Hit latency | at most 9 cycles | 8 in `workload`; worst qualifying hit 9 over all runs | bench, fedb50e |
+| Lookup rate | at least 2.0 per cycle | 2.000 | bench `workload`, e8142ab |
+| Hit latency | at most 9 cycles | 8 in `workload`; worst qualifying hit 9 over all runs | bench, e8142ab |
 | Two stores per bundle | 2.0 lookups per cycle | 1.000, open | bench `two_stores`, run 201 |
 | clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +30.6 ps routed, extracted parasitics | run 111 |
 | clk, top | as above | +16.9 ps at SS in both modes (`signoff --only slack,electrical`, run 045); +14.7 ps at SS (`signoff`, run 043; run 042: -1.3 ps on one path); +12.6 ps at SS in flat timing across the hierarchy (`flat_sta.py`, run 043) | runs 042, 043 |
@@ -83,7 +85,7 @@ views are estimates.
 | Partition utilization | 53% | 53.0% (`check_top_floorplan.py`) | runs 111, 043 |
 | Top channels | at most 12 um | 10.31 um (`check_top_floorplan.py` on the final database) | runs 043, 045 |
 | Top outline | 2:1 | ratio 2.000, 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 043 |
-| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the repair stage's full route to the router's end with no marker (runs 042, 045) and the slew stage's route likewise (`check-router`, run 045); `signoff`'s routing check passed on run 038 and had found 157 markers on run 043 (150 in the west column) when it was stopped unfinished; its markers depend on the box given to each checker session (run 044), open as a fault of the tool | runs 111, 038, 042, 043, 044 |
+| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the repair stage's full route to the router's end with no marker (runs 042, 045) and the slew stage's route likewise (`check-router`, run 045); `signoff`'s routing check passed on run 038 and had found 157 markers in the first eight strips of run 043 (150 in the west column) when it was stopped unfinished, and has not run to its end on the top since, open | runs 111, 038, 042, 043, 044 |
 | Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038) | runs 111, 038, 039 |
 | DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 043 (the deck on 673 of 3,362 windows; 647,417 markers in 19 rules that stock blocks break too, which sign-off does not judge); run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 038, 039, 043 |
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
@@ -102,50 +104,47 @@ Closed at this commit:
   13.3). Later RTL changes name their reason from a report, a review or a
   failing test (bb1c0a6: the placed timing report of run 030; 0b6295c: the
   path search on the global routes of run 032; 229d693: the `rtl` check of
-  run 032; fedb50e: the routed timing report of run 032).
+  run 032; fedb50e: the routed timing report of run 032; e8142ab: the
+  bench cases of `axi_errors` and `reset_clk` that failed on the RTL
+  before it, run 046).
 - Murphi models of the bank and L2 messages and of the commit pipeline, both
   passing, each rule shown necessary by a run without it (`make model`).
 - Python reference model with its unit tests.
 - Self-checking testbench of twelve runs; eleven pass.
 - Constraints by mode for both levels; the early sign-off checks pass on the
-  placed partition and on the synthesized top.
+  placed partition and on the synthesized top (RTL of e8142ab, run 046).
 - Partition flow to GDS and its full `signoff run`, recorded in
   runs/signoff.csv and judged again on the current RTL files (run 114). It
   fails only on the items that `two_stores` holds open (bench, coverage,
   mutants, gate-level runs). Rebuilt from a clean checkout of 275eda8
   (run 045), it gives the same figures, and its `signoff run` passes 24
   checks, record included, with only those four open.
-- Placed timing of both levels within the goal of -62 ps at SS: the top of
-  run 035 places with no failing endpoint (+2.4 ps, 24.5% SLVT), as does
-  run 036 (+0.5 ps).
-- Top floorplan with empty channels, global routing without overflow, and
-  a clock tree balanced on the global routes (runs 035 to 037).
-- Top detailed route to the router's end with no marker (run 037), the
+- The partition's placed timing within the goal of -62 ps at SS.
+
+Reached on the top of the previous RTL (fedb50e), and to be reached again
+by run 046 on the RTL of e8142ab:
+- Placement within the goal of -62 ps at SS (run 035: +2.4 ps, run 036:
+  +0.5 ps), a floorplan with empty channels, global routing without
+  overflow and a clock tree balanced on the global routes (runs 035 to
+  037).
+- Detailed route to the router's end with no marker (run 037), the
   flavour trim on the routes, the repair stage on the routes with a full
-  route from the guides to the router's end (run 042), and the flavour
-  swap stage on those routes (run 043), all part of `top-final`.
-- Top timing on the routes: `signoff`'s setup and hold pass in both modes
-  at SS, TT and FF on run 043 (setup +14.7 ps at SS, hold +7.6 ps at FF)
-  and on the final top of run 045 after the slew stage and its route
-  (setup +16.9 ps at SS, hold +7.4 ps at FF).
-  The whole run at f4d9cf8 still fails slack, only on the pending row of
-  run 042's miss, which 9a86cf2 removes. `signoff run --only
-  slack,electrical` at 9a86cf2 passes slack (36 of 36 items).
-- Top checks that pass in the whole `signoff run` of run 043: lock,
-  design, structure, equiv, rtl, crossings, placement, grid, macros, lvs
-  (no open or short on the traced GDS), drc (no rule beyond a stock
-  block's on 673 of the 3,362 windows), power, parasitics, corners, sdc,
-  clocks and constrained.
-  On run 038, judged in groups, routing (the router's checker run afresh
-  finds no violation), clocks, sdc, constrained, exceptions and ir passed
-  too.
-- Every own check of the project passes on run 043, on the netlist and
-  SPEFs of its whole `signoff run`: flat timing, clock insertion and skew
-  across the hierarchy, the top floorplan, the SLVT share, the
-  drop-analysis feed points, the scan shift of all 48 chains and the
-  four-state reset check. The router marker check, added in run 044,
-  passed on the log and DRC report of run 042's route, the last route of
-  that database.
+  route from the guides to the router's end (run 042), the flavour swap
+  stage on those routes (run 043) and the slew stage with its route
+  (run 045), all part of `top-final`.
+- `signoff`'s setup and hold in both modes at SS, TT and FF on run 043
+  (setup +14.7 ps at SS, hold +7.6 ps at FF) and on the final top of run
+  045 (setup +16.9 ps at SS, hold +7.4 ps at FF, slack 36 of 36 items).
+- In the whole `signoff run` of run 043: lock, design, structure, equiv,
+  rtl, crossings, placement, grid, macros, lvs (no open or short on the
+  traced GDS), drc (no rule beyond a stock block's on 673 of the 3,362
+  windows), power, parasitics, corners, sdc, clocks and constrained; on
+  run 038, judged in groups, exceptions and ir too.
+- Every own check of the project on run 043's sign-off netlist and SPEFs
+  (flat timing, clock insertion and skew across the hierarchy, the top
+  floorplan, the SLVT share, the drop-analysis feed points, the scan
+  shift of all 48 chains, the four-state reset check), and on run 045 all
+  but flat timing.
 
 Open, with their rows in signoff/pending where `signoff` judges them, and
 under keys without a colon for the project's own checks:
@@ -154,21 +153,33 @@ under keys without a colon for the project's own checks:
   cycles (second review case 3). Because that run fails, the coverage,
   mutant and gate-level checks refuse to judge, and the figures above come
   from a copy of the configuration without it.
-- 32 pins at SS, 27 at TT and 29 at FF are over the slew limit on the
-  routed top of run 045, worst 0.405 ns (run 043: 66, 41 and 56). The
-  slew stage, run on the swap stage's extraction, buffered the 24 nets
-  then over the limit and left none over on its estimates, but after its
-  route 28 scan-enable pins of the crossbar's request queue for bank 7
-  and the inputs of two long-wire buffers that it added are over. The
-  next repair must judge these nets on the routed extraction.
-- The routing check (signoff/pending, `mtu_top:routing:rules/*`) is open
-  as a fault of the tool. The router's checker, run afresh in strips on
-  wires read back from a DEF, found 157 markers in the first eight
-  strips of run 043's whole run. In run 044, one strip gave its 12
-  markers again, the same strip cut to 6 um of height gave none, and a
-  marker that a 6 um column kept lies inside one continuous M2
-  rectangle of the GDS. `check-router` stands in for it with the flow's
-  own router, which ended with no marker in run 042.
+- The top of the RTL of e8142ab (run 046) is laid out only through
+  its global route, with its detailed route running at this commit. Its remaining `top-final` stages, its whole `signoff
+  run` and the own checks on it are open, and every top layout figure
+  above must be made again on it.
+- Slew: on the final top of run 045 (previous RTL), 32 pins at SS, 27 at
+  TT and 29 at FF were over the limit, worst 0.405 ns (run 043: 66, 41
+  and 56); the pending row gives those figures. The slew stage, run on
+  the swap stage's extraction, left none over on its estimates, but after
+  its route 28 scan-enable pins of the crossbar's request queue for bank
+  7 and the inputs of two long-wire buffers that it added were over. Run
+  046's slew stage repairs at a 40% margin instead of 20%; a repair that
+  reads the routed extraction is not yet written.
+- Routing: `signoff`'s routing check has not run to its end on the top.
+  On run 043 it had found 157 markers in the first eight strips of the
+  die (99 end-of-line keep-out, 19 metal spacing, 16 corner spacing, 9
+  end-of-line spacing and 7 minimum width, on M2 to M6, 150 of them in
+  the west column) when it was stopped. In run 044 the checker's count
+  in one strip depended on the box given to its session, and one marker
+  lay inside a continuous M2 rectangle of its net; that explains one
+  marker only, so no routing item is pending as a fault of the tool, and
+  the check fails on any marker until each is shown false or repaired.
+  `check-router` reads the marker count of the flow's own router, which
+  drew the wires, so it is not an independent check of the rules.
+- Hand-off views: `make views` writes only the partition's LEF, Liberty,
+  netlist and SPEF; the top's LEF, Liberty, netlist and SPEF views and
+  the SDC views of both levels are not yet written (Integration notes,
+  section 7).
 - The top is far over its planned size (specification, section 12).
 - The partition's recorded run is SIGNOFF OPEN on the two_stores items,
   which keeps the top's `levels` check open.
@@ -176,14 +187,12 @@ under keys without a colon for the project's own checks:
   the hierarchy (run 038), which leaves almost no margin for a later
   change of the partition or its views.
 - `make signoff` has not been run through from a clean checkout. Its
-  first such run (run 045) built both levels to GDS, every stage that
-  had run before equal to its earlier run, and ran the partition's
-  `signoff run` and the
-  top's slack and electrical checks, but was stopped before the top's
-  whole `signoff run`, which would not have ended in the time
-  available. The top's first whole `signoff run` is run
-  043's; its routing, ir, exceptions and levels checks had not ended at
-  its landing, and the figures of run 038 stand for ir above.
+  first such run (run 045, previous RTL) built both levels to GDS and ran
+  the partition's `signoff run` and the top's slack and electrical
+  checks, but was stopped before the top's whole `signoff run`. The top's
+  only whole `signoff run` is run 043's; its routing, ir, exceptions and
+  levels checks had not ended at its landing, and the figures of run 038
+  stand for ir above.
 
 ## Use
 
@@ -259,7 +268,7 @@ The checks are listed in the following table.
 | Scan shift | A walking one and a random word through every chain of each level in Icarus, with data inputs left unknown | Each chain shifts exactly its length | `scan_shift.py` |
 | Reset | Four-state simulation of the top with eight partition copies, started from an unknown state with both resets held for 8 clk cycles | No control output unknown from cycle 8 | `reset_xcheck.py` |
 | Drop-analysis feed points | The [power] sources of the top's sign-off configuration against the bumps that the grid stage draws | Every bump fed at its three points, nothing else | `power_sources.py` |
-| Router markers (stands in for `signoff`'s routing check at the top, a pending fault of the tool) | The last pass of the slew stage's detailed route in its log, and the router's DRC report | No marker, every line read | `router_markers.py` |
+| Router markers (the flow's own router's count; not an independent check of the rules) | The last pass of the slew stage's detailed route in its log, and the router's DRC report | No marker, every line read | `router_markers.py` |
 
 Neither level's SDC limits the clock-path slew (it has no
 `set_max_transition -clock_path`), so no slew check is written. The

@@ -99,3 +99,14 @@ detailed route of this database, and the route was let run: from run
 036's global route to the repair stage of run 042 the routed top gained
 65 ps at SS (-45.6 ps to +19.2 ps), and the 3 overflows lie at one
 channel mouth.
+
+Coverage and mutants
+--------------------
+
+With ``test=two_stores`` taken out of a copy of the configuration (the
+check needs every run to pass), ``signoff run --only
+design,bench,coverage,mutants`` on the RTL of e8142ab gives 99.6% of
+lines and 99.3% of branches, and catches 28 of 30 mutants and 20 of 20
+control mutants, as on fedb50e. The survivors are 14
+(``settle_count[4]`` stuck at 1) and 23 (the snapshot gate on the
+inverted clock), those of the draw on fedb50e.

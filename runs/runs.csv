@@ -83,3 +83,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 046,2026-12-28,27e7bda (RTL of e8142ab),mtu_top,place,-0.0026,-0.0035,,,,16819,2 failing endpoints (u_bank3/evt_miss to evt_miss_q[3]; intake to translate); 127782 cells; SLVT 24.2%; early sign-off checks on the synthesized top pass
 046,2026-12-28,27e7bda (RTL of e8142ab),mtu_top,cts,,,,,,,insertion 597.7 ps SS (estimate); skew 98.0 SS 101.2 FF (estimate); 1491 hold buffers
 046,2026-12-28,27e7bda (RTL of e8142ab),mtu_top,route (global),-0.0800,-9.859,-0.0197,3,,,overflow 3 at the channel mouth between u_bank2 and u_bank3 on the spine; 6 delay stages; skew 68.1 ps SS 58.5 FF; insertion 524.0 ps SS; worst endpoints trace_data into u_intake and u_xbar/g_queue[6] outputs
+046,2026-12-28,798339e (RTL of e8142ab),mtu_top,coverage and mutants without two_stores,,,,,,,copy of the configuration without test=two_stores; coverage 99.6% lines 99.3% branches; mutants 28 of 30 and 20 of 20 control; survivors 14 and 23 as on fedb50e

@@ -65,8 +65,7 @@ lays out the RTL of e8142ab, has no figure past its global route at this
 commit. Figures named as run 038 (flow of ae8fa25) were judged by `signoff run`
 in groups, and its own checks ran on its sign-off netlists and SPEFs. Run
 039 is that database with the M9 bump pads removed by the final stage.
-The bench figures are from e8142ab, the coverage and mutant figures from
-fedb50e (not run again on e8142ab). Figures that rest
+The bench, coverage and mutant figures are from e8142ab. Figures that rest
 on placement parasitics, ideal clocks or the typical-only fakeram timing
 views are estimates.
 
@@ -90,8 +89,8 @@ views are estimates.
 | DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 043 (the deck on 673 of 3,362 windows; 647,417 markers in 19 rules that stock blocks break too, which sign-off does not judge); run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 038, 039, 043 |
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
 | Top cells | 17,000 planned, limit 34,000 | 111,566 in synthesis; 99,085 without buffers and ties as `signoff` counts them (run 038), open | run 038 |
-| Coverage | 90% of lines and branches | 99.6% and 99.3% (run without `two_stores`), open | bench, fedb50e |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (run without `two_stores`), open | bench, fedb50e |
+| Coverage | 90% of lines and branches | 99.6% and 99.3% (run without `two_stores`), open | bench, e8142ab (run 046) |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (run without `two_stores`), open | bench, e8142ab (run 046) |
 | Gate-level runs | every bench run on the netlists | partition 22 of 24, top 22 of 24, each on the synthesized and the final netlist: all but `two_stores` | runs 113, 032 |
 | Scan chains | every chain shifts its length | 44 top chains (36,516 flops, longest 1,084) and 4 partition chains (735 each) on the final netlists (`scan_shift.py`) | run 043 |
 | Reset | no control output unknown after reset | 64 outputs known from cycle 4 on the final netlists (`reset_xcheck.py`) | run 043 |

@@ -81,9 +81,9 @@ check-power-sources:
 # Router markers at the top
 # -----------------------------------------------------------------------------
 
-# Stands in for the markers of sign-off's routing check at the top, whose
-# count there depends on the box that each checker session is given. The
-# last route of the top is that of the slew stage.
+# Reads the marker count of the top's last route, that of the slew stage,
+# from the flow's own router's log and report. The router drew the wires,
+# so this is not an independent check of the rules.
 ROUTER_MARKERS := python3 $(ROOT)/scripts/router_markers.py
 TOP_ROUTE_LOG  ?= $(ROOT)/build/mtu_top/logs/10_slew_route.log
 TOP_ROUTE_DRC  ?= $(ROOT)/build/mtu_top/reports/10_slew_drc.rpt

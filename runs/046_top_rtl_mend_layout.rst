@@ -100,6 +100,89 @@ detailed route of this database, and the route was let run: from run
 65 ps at SS (-45.6 ps to +19.2 ps), and the 3 overflows lie at one
 channel mouth.
 
+Top: detailed route to the final database
+-----------------------------------------
+
+The machine was replaced again before the detailed route ended, with no
+build folder left. ``make -j 2 bank-views top-final`` from an empty
+build folder at 6ad906f (flow unchanged since 27e7bda) gave the same
+partition, placement, tree and global-route figures as above, and went
+on to the final database in 5 h 10 min at the pinned thread counts:
+
+.. code-block:: text
+
+   detailed route   passes 44942 7987 5090 108 7 0, 76 min at 12 threads, peak 42.9 GB
+                    slow  setup WNS -59.5 ps  TNS -343.6 ps   fast hold WNS -23.3 ps
+   flavour trim     94 cells; slow setup WNS -19.0 ps (one endpoint), skew 82.7 ps
+   repair stage     4268 instances new, moved or resized; 3170 hold buffers;
+                    7667 nets touched; route from the guides, passes
+                    45750 8446 5061 170 1 0, 73 min, peak 42.6 GB
+                    slow  setup WNS +1.8 ps   hold WNS +37.9 ps
+                    fast  setup WNS +258.0 ps hold WNS +12.4 ps
+   flavour swap     78 cells (30 drivers for slew); 25 pins over the slew
+                    limit left; slow setup WNS +15.1 ps
+   slew stage       25 pins on 23 nets to 0 on its estimates; 40 instances
+                    new, moved or resized; 24 wires removed; route in the
+                    second attempt (the first stopped with DRT-1231 at the
+                    scan-enable pin of u_ring/u_node/rule_q[1][10]),
+                    passes 725 25 17 0, 37 min, peak 43.1 GB
+   final            slow  setup WNS +14.9 ps  hold WNS +37.8 ps
+                    typ   setup WNS +176.4 ps hold WNS +22.3 ps
+                    fast  setup WNS +259.8 ps hold WNS +12.8 ps
+                    3 slew misses over all corners (36 in run 045), no
+                    capacitance miss; insertion 531.9 ps SS, skew 81.8 ps SS,
+                    80.3 ps TT, 79.5 ps FF; 448 bump pads removed from M9
+
+The flow's timing figures above are its own extraction of the routes.
+The own checks that read the flow's files pass on this database:
+``check-router`` (no marker after the slew stage's route, by the flow's
+own router), ``check-top-floorplan`` (ratio 2.000, widest channel
+10.314 um, partition utilization 53.0%) and ``check-power-sources``
+(224 VDD and 224 VSS bumps fed).
+
+``check-vt`` on the netlist that ``signoff`` wrote of this database and
+the partition's final netlist gives SLVT 24.8% of the top's own 138,949
+cells and 24.5% of 320,445 cells with eight partition copies (limit 32%).
+
+Top: sign-off checks on the final database
+------------------------------------------
+
+``signoff run --only slack,electrical`` (six jobs, own output folder):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1244 s
+   OPEN  electrical   7 of 13 items passed, 1243 s
+     fail slew/func/SS: 3 pins over; worst wire23909/A 0.4069 ns (at most 0.32), wire4363/A 0.347 ns
+     fail slew/func/TT: 2 pins over; worst wire4363/A 0.3415 ns, wire4367/A 0.3369 ns
+     fail slew/func/FF: 2 pins over; worst wire4363/A 0.3409 ns, wire4367/A 0.3352 ns
+     (the same three in the shift mode)
+   figures: period_ns=1.25 setup_slack_ns=0.01333 hold_slack_ns=0.006551
+
+Setup is +13.3 ps at SS and hold +6.6 ps at FF in both modes (run 045:
++16.9 ps and +7.4 ps). The pins over the slew limit fell from 32, 27
+and 29 to 3, 2 and 2; the slew stage left none over on its estimates,
+so these are pins whose routed wires are longer than it estimated.
+
+``signoff run --only routing`` (eight jobs) was started on the same
+database and was ended unfinished by the end of the working session.
+At the first tile size (17 um) it had checked the four westmost strips
+of the die (x up to 128.5 um, the west column), with 12, 22, 21 and 53
+markers, 108 in all: 68 end-of-line keep-out, 16 metal spacing, 12
+corner spacing, 8 end-of-line spacing and 4 minimum width; 56 on M2, 26
+on M3, 13 on M4 and 13 on M5. The check keeps only markers that show
+again at tile sizes of 21.3 and 13.1 um, which had not run, so these
+are not its findings. One place was read against the DEF: four of the
+markers (metal spacing, end-of-line spacing and end-of-line keep-out on
+M2, x 36.419 to 36.427 um, y 54.990 to 55.008 um, net
+``u_translate/g_match[0].u_match/_0623_``) lie in the 8 nm between the
+M2 pads of a VIA23 at x 36.405 um and a VIA12 at x 36.441 um, inside
+the M2 wire of that net from x 36.405 to 36.441 um (36.396 to 36.450 um
+with its ends), which the check's own copy of the wires holds
+unchanged. The checker marks a gap that the drawn wire fills, as in run
+044. The other markers were not read. The check's full run on this
+database, with each marker shown false or repaired, is open.
+
 Coverage and mutants
 --------------------
 

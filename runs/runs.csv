@@ -84,3 +84,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 046,2026-12-28,27e7bda (RTL of e8142ab),mtu_top,cts,,,,,,,insertion 597.7 ps SS (estimate); skew 98.0 SS 101.2 FF (estimate); 1491 hold buffers
 046,2026-12-28,27e7bda (RTL of e8142ab),mtu_top,route (global),-0.0800,-9.859,-0.0197,3,,,overflow 3 at the channel mouth between u_bank2 and u_bank3 on the spine; 6 delay stages; skew 68.1 ps SS 58.5 FF; insertion 524.0 ps SS; worst endpoints trace_data into u_intake and u_xbar/g_queue[6] outputs
 046,2026-12-28,798339e (RTL of e8142ab),mtu_top,coverage and mutants without two_stores,,,,,,,copy of the configuration without test=two_stores; coverage 99.6% lines 99.3% branches; mutants 28 of 30 and 20 of 20 control; survivors 14 and 23 as on fedb50e
+046,2026-12-29,6ad906f (RTL of e8142ab),mtu_top,route (detailed),-0.0595,-0.3436,-0.0233,,0,,rebuilt from an empty build folder with the placement tree and global-route figures above; router passes 44942 7987 5090 108 7 0 in 76 min at 12 threads; peak 42.9 GB; trim 94 cells to -19.0 ps SS
+046,2026-12-29,6ad906f (RTL of e8142ab),mtu_top,repair stage and its route,0.0018,0,0.0124,,0,,4268 instances new moved or resized; 3170 hold buffers; route from the guides passes 45750 8446 5061 170 1 0 in 73 min
+046,2026-12-29,6ad906f (RTL of e8142ab),mtu_top,swap slew stage and final,0.0149,0,0.0128,,0,,swap 78 cells to +15.1 ps SS; slew stage 25 pins on 23 nets; its route in a second attempt after DRT-1231 passes 725 25 17 0 in 37 min; final flow extraction 3 slew misses over all corners; skew 81.8 ps SS insertion 531.9 ps SS

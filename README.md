@@ -10,13 +10,13 @@ over one AXI4 manager. It is built in ASAP7 at 800 MHz as the top level
 `mtu_top` with eight hardened copies of the partition `mtu_bank`, each holding
 twelve SRAM macros (96 in all).
 
-![Routed top mtu_top, run 045](doc/img/mtu_top_route.png)
+![Routed top mtu_top, run 046](doc/img/mtu_top_route.png)
 
-The picture shows the routed top of run 045 (RTL of fedb50e, after the slew stage) by unit, with its clock wires
+The picture shows the final top of run 046 (RTL of e8142ab, after the slew stage) by unit, with its clock wires
 (white) and its M7 wires (blue): the eight partitions in two rows facing the
 119.88 um spine, the west column with intake, translation, bundle queue,
 policy and store queue, and the AXI manager in the east column. The placed
-top of run 036, whose placement runs 037 to 043 route, is in
+top of run 046 is in
 [doc/img/mtu_top_place.png](doc/img/mtu_top_place.png), the routed
 partition of run 110 in [doc/img/mtu_bank_route.png](doc/img/mtu_bank_route.png).
 
@@ -24,30 +24,18 @@ partition of run 110 in [doc/img/mtu_bank_route.png](doc/img/mtu_bank_route.png)
 which mends two faults found by new bench cases: more than four failed
 write-backs while `viol_ready` was low lost their bus records, and
 `trace_ready` could still take a bundle at the first clk edge after
-`rst_n` fell. The partition's RTL is unchanged. The build machine had been
-replaced with no build folder left, so both levels are being laid out
-again from a clean build folder (run 046). The partition is rebuilt with
-the figures of run 111 and its `signoff run` is SIGNOFF OPEN (24 passed;
-only the two_stores items open). The top of the new RTL is placed
-(-2.6 ps at SS, two failing endpoints), has its clock tree, and its
-global route ends with 3 overflows at one channel mouth and -80.0 ps at
-SS; its detailed route was running at this commit. Its later stages, its `signoff run` and the own checks
-on it have not run at this commit.
-
-The top's layout figures below come from the previous RTL (fedb50e).
-The top of run 043 (flow of f4d9cf8) is routed, repaired on its
-extracted routes and swapped in threshold flavour; its whole `signoff
-run` passed lock, design, structure, equiv, rtl, crossings, placement,
-grid, macros, lvs, drc, power, parasitics, corners, sdc, clocks and
-constrained, with setup +14.7 ps at SS and hold +7.6 ps at FF in both
-modes, and failed slack only on a pending row later removed. The rebuild
-of that RTL from a clean checkout (run 045, flow of 275eda8 and 9ce8daf)
-added the slew stage and its route; on that final top `signoff run
---only slack,electrical` passed slack (setup +16.9 ps at SS, hold
-+7.4 ps at FF) and left 32 pins over the slew limit at SS, 27 at TT and
-29 at FF, worst 0.405 ns. The top's whole `signoff run` has not run on a
-final top with the slew stage, and the routing check of `signoff` has
-never run to its end on the top.
+`rst_n` fell. The partition's RTL is unchanged. Both levels were laid
+out again from an empty build folder (run 046, flow of 27e7bda, built
+at 6ad906f): the partition with the figures of run 111, and the top
+through every stage of `top-final` to its final database and GDS. On
+that final top `signoff run --only slack,electrical` passes slack
+(setup +13.3 ps at SS, hold +6.6 ps at FF, both modes) and leaves 3
+pins over the slew limit at SS, 2 at TT and 2 at FF, worst 0.407 ns.
+The top's whole `signoff run` has not run on it. Its routing check was
+started and ended unfinished: at the first of its three tile sizes it
+had 108 markers in the four westmost strips, not yet confirmed at the
+other two sizes, and the four of them read against the DEF mark a gap
+that the drawn M2 wire fills.
 
 ## Targets and results
 
@@ -60,9 +48,10 @@ The top's figures of run 045 come from the final database that `make
 signoff` built from checkouts of 275eda8 and 9ce8daf (flow of 275eda8,
 RTL of fedb50e) and from `signoff run --only slack,electrical` at
 9ce8daf.
-Every top layout figure below is of the RTL of fedb50e; run 046, which
-lays out the RTL of e8142ab, has no figure past its global route at this
-commit. Figures named as run 038 (flow of ae8fa25) were judged by `signoff run`
+The top's figures of run 046 (RTL of e8142ab) come from the final
+database that `make -j 2 bank-views top-final` built from a checkout of
+6ad906f and from `signoff run --only slack,electrical` on it; top figures
+named as earlier runs are of the RTL of fedb50e. Figures named as run 038 (flow of ae8fa25) were judged by `signoff run`
 in groups, and its own checks ran on its sign-off netlists and SPEFs. Run
 039 is that database with the M9 bump pads removed by the final stage.
 The bench, coverage and mutant figures are from e8142ab. Figures that rest
@@ -75,16 +64,16 @@ views are estimates.
 | Hit latency | at most 9 cycles | 8 in `workload`; worst qualifying hit 9 over all runs | bench, e8142ab |
 | Two stores per bundle | 2.0 lookups per cycle | 1.000, open | bench `two_stores`, run 201 |
 | clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +30.6 ps routed, extracted parasitics | run 111 |
-| clk, top | as above | +16.9 ps at SS in both modes (`signoff --only slack,electrical`, run 045); +14.7 ps at SS (`signoff`, run 043; run 042: -1.3 ps on one path); +12.6 ps at SS in flat timing across the hierarchy (`flat_sta.py`, run 043) | runs 042, 043 |
-| Hold at SS and FF | no violation | partition +6.5 ps at FF; top +7.4 ps at FF in both modes (`signoff --only slack,electrical`, run 045); +7.6 ps at FF, +22.8 ps at TT, +35.8 ps at SS in both modes (`signoff`, run 043; run 037: -24.8 ps at FF); +1.8 ps at FF, +16.7 ps at TT, +33.2 ps at SS in flat timing (`flat_sta.py`, run 043) | runs 111, 043 |
-| Slew | Liberty's limit (0.32 ns) | partition clean; top 32 pins over at SS, 27 at TT, 29 at FF in both modes, worst 0.405 ns, after the slew stage and its route (`signoff --only slack,electrical`, run 045), open; run 043: 66 at SS, 41 at TT, 56 at FF; run 042: 109 at SS; run 038: 1,389 at SS | runs 111, 038, 042, 043, 045 |
-| Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 538.7 ps at SS, 435.3 ps at TT, 382.6 ps at FF over 35,536 registers and 96 macros, partitions included (`flat_sta.py`) | runs 111, 043 |
-| Skew | at most 100 ps | partition 45.0 ps at SS; top 80.1 ps at SS, 69.7 ps at TT, 66.6 ps at FF across the hierarchy (`flat_sta.py`) | runs 111, 043 |
-| SLVT share | at most 32% of cells | partition 24.2% routed; top 24.9% of its own 138,999 cells (flow); 24.5% of 320,495 cells of the routed top with eight partition copies (`vt_share.py`) | runs 111, 043 |
-| Partition utilization | 53% | 53.0% (`check_top_floorplan.py`) | runs 111, 043 |
-| Top channels | at most 12 um | 10.31 um (`check_top_floorplan.py` on the final database) | runs 043, 045 |
-| Top outline | 2:1 | ratio 2.000, 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 043 |
-| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the repair stage's full route to the router's end with no marker (runs 042, 045) and the slew stage's route likewise (`check-router`, run 045); `signoff`'s routing check passed on run 038 and had found 157 markers in the first eight strips of run 043 (150 in the west column) when it was stopped unfinished, and has not run to its end on the top since, open | runs 111, 038, 042, 043, 044 |
+| clk, top | as above | +13.3 ps at SS in both modes (`signoff --only slack,electrical`, run 046); run 045: +16.9 ps; +14.7 ps at SS (`signoff`, run 043; run 042: -1.3 ps on one path); +12.6 ps at SS in flat timing across the hierarchy (`flat_sta.py`, run 043) | runs 042, 043, 046 |
+| Hold at SS and FF | no violation | partition +6.5 ps at FF; top +6.6 ps at FF in both modes (`signoff --only slack,electrical`, run 046); run 045: +7.4 ps; +7.6 ps at FF, +22.8 ps at TT, +35.8 ps at SS in both modes (`signoff`, run 043; run 037: -24.8 ps at FF); +1.8 ps at FF, +16.7 ps at TT, +33.2 ps at SS in flat timing (`flat_sta.py`, run 043) | runs 111, 043, 046 |
+| Slew | Liberty's limit (0.32 ns) | partition clean; top 3 pins over at SS, 2 at TT, 2 at FF in both modes, worst 0.407 ns, after the slew stage and its route (`signoff --only slack,electrical`, run 046), open; run 045: 32, 27 and 29; run 043: 66 at SS, 41 at TT, 56 at FF; run 042: 109 at SS; run 038: 1,389 at SS | runs 111, 038, 042, 043, 045, 046 |
+| Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 531.9 ps at SS, 435.6 ps at TT, 385.4 ps at FF at the top's registers and partition pins (flow, run 046); 538.7 ps at SS, 435.3 ps at TT, 382.6 ps at FF over 35,536 registers and 96 macros, partitions included (`flat_sta.py`, run 043) | runs 111, 043, 046 |
+| Skew | at most 100 ps | partition 45.0 ps at SS; top 81.8 ps at SS, 80.3 ps at TT, 79.5 ps at FF to the top's registers and partition pins (flow, run 046); 80.1 ps at SS, 69.7 ps at TT, 66.6 ps at FF across the hierarchy (`flat_sta.py`, run 043) | runs 111, 043, 046 |
+| SLVT share | at most 32% of cells | partition 24.2% routed; top 24.8% of its own 138,949 cells; 24.5% of 320,445 cells with eight partition copies (`vt_share.py`) | runs 111, 046 |
+| Partition utilization | 53% | 53.0% (`check_top_floorplan.py`) | runs 111, 046 |
+| Top channels | at most 12 um | 10.31 um (`check_top_floorplan.py` on the final database) | run 046 |
+| Top outline | 2:1 | ratio 2.000, 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 046 |
+| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the repair stage's full route and the slew stage's route each to the flow's router's end with no marker by that router's count (`check-router`, run 046); `signoff`'s routing check passed on run 038, and on run 046 had 108 markers in the four westmost strips at the first of its three tile sizes when it was ended unfinished (run 043: 157 in eight strips), open | runs 111, 038, 043, 046 |
 | Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038) | runs 111, 038, 039 |
 | DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 043 (the deck on 673 of 3,362 windows; 647,417 markers in 19 rules that stock blocks break too, which sign-off does not judge); run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 038, 039, 043 |
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
@@ -120,20 +109,22 @@ Closed at this commit:
   checks, record included, with only those four open.
 - The partition's placed timing within the goal of -62 ps at SS.
 
-Reached on the top of the previous RTL (fedb50e), and to be reached again
-by run 046 on the RTL of e8142ab:
-- Placement within the goal of -62 ps at SS (run 035: +2.4 ps, run 036:
-  +0.5 ps), a floorplan with empty channels, global routing without
-  overflow and a clock tree balanced on the global routes (runs 035 to
-  037).
-- Detailed route to the router's end with no marker (run 037), the
-  flavour trim on the routes, the repair stage on the routes with a full
-  route from the guides to the router's end (run 042), the flavour swap
-  stage on those routes (run 043) and the slew stage with its route
-  (run 045), all part of `top-final`.
-- `signoff`'s setup and hold in both modes at SS, TT and FF on run 043
-  (setup +14.7 ps at SS, hold +7.6 ps at FF) and on the final top of run
-  045 (setup +16.9 ps at SS, hold +7.4 ps at FF, slack 36 of 36 items).
+Reached on the top of the RTL of e8142ab (run 046):
+- Placement within the goal of -62 ps at SS (-2.6 ps, two failing
+  endpoints), a floorplan with empty channels and a clock tree; global
+  routing with 3 overflows at one channel mouth.
+- Every stage of `top-final` from an empty build folder: detailed route,
+  flavour trim, the repair stage with a full route from the guides, the
+  flavour swap, the slew stage with its route, the final database and
+  GDS, each route to the flow's router's end with no marker by its count.
+- `signoff`'s slack in both modes at SS, TT and FF (setup +13.3 ps at SS,
+  hold +6.6 ps at FF, 36 of 36 items).
+- The own checks that read the flow's files or the netlist that
+  `signoff` wrote: router markers, top floorplan, drop-analysis feed
+  points and SLVT share.
+
+Reached on the top of the previous RTL (fedb50e), and not yet run on
+that of e8142ab:
 - In the whole `signoff run` of run 043: lock, design, structure, equiv,
   rtl, crossings, placement, grid, macros, lvs (no open or short on the
   traced GDS), drc (no rule beyond a stock block's on 673 of the 3,362
@@ -143,7 +134,8 @@ by run 046 on the RTL of e8142ab:
   (flat timing, clock insertion and skew across the hierarchy, the top
   floorplan, the SLVT share, the drop-analysis feed points, the scan
   shift of all 48 chains, the four-state reset check), and on run 045 all
-  but flat timing.
+  but flat timing. On run 046, flat timing, scan shift and the reset
+  check have not run.
 
 Open, with their rows in signoff/pending where `signoff` judges them, and
 under keys without a colon for the project's own checks:
@@ -152,29 +144,29 @@ under keys without a colon for the project's own checks:
   cycles (second review case 3). Because that run fails, the coverage,
   mutant and gate-level checks refuse to judge, and the figures above come
   from a copy of the configuration without it.
-- The top of the RTL of e8142ab (run 046) is laid out only through
-  its global route, with its detailed route running at this commit. Its remaining `top-final` stages, its whole `signoff
-  run` and the own checks on it are open, and every top layout figure
-  above must be made again on it.
-- Slew: on the final top of run 045 (previous RTL), 32 pins at SS, 27 at
-  TT and 29 at FF were over the limit, worst 0.405 ns (run 043: 66, 41
-  and 56); the pending row gives those figures. The slew stage, run on
-  the swap stage's extraction, left none over on its estimates, but after
-  its route 28 scan-enable pins of the crossbar's request queue for bank
-  7 and the inputs of two long-wire buffers that it added were over. Run
-  046's slew stage repairs at a 40% margin instead of 20%; a repair that
-  reads the routed extraction is not yet written.
+- The top of the RTL of e8142ab (run 046) is laid out to its final
+  database, but its whole `signoff run` and the own checks on the
+  netlists and SPEFs that it writes (flat timing, scan shift, reset) have
+  not run on it.
+- Slew: on the final top of run 046, 3 pins at SS, 2 at TT and 2 at FF
+  are over the limit, worst 0.407 ns at the input of a long-wire buffer
+  (run 045: 32, 27 and 29); the pending row gives them. The slew stage
+  repairs at a 40% margin on the swap stage's extraction and left none
+  over on its estimates; a repair that reads the routed extraction is
+  not written.
 - Routing: `signoff`'s routing check has not run to its end on the top.
-  On run 043 it had found 157 markers in the first eight strips of the
-  die (99 end-of-line keep-out, 19 metal spacing, 16 corner spacing, 9
-  end-of-line spacing and 7 minimum width, on M2 to M6, 150 of them in
-  the west column) when it was stopped. In run 044 the checker's count
-  in one strip depended on the box given to its session, and one marker
-  lay inside a continuous M2 rectangle of its net; that explains one
-  marker only, so no routing item is pending as a fault of the tool, and
-  the check fails on any marker until each is shown false or repaired.
-  `check-router` reads the marker count of the flow's own router, which
-  drew the wires, so it is not an independent check of the rules.
+  On run 046 it was ended unfinished at the first of its three tile
+  sizes, with 108 markers in the four westmost strips of the die (68
+  end-of-line keep-out, 16 metal spacing, 12 corner spacing, 8
+  end-of-line spacing and 4 minimum width, on M2 to M5), which the other
+  two sizes had not yet confirmed; run 043 had 157 in eight strips. Four
+  of them, read against the DEF, lie in the 8 nm between two via pads
+  inside one continuous M2 wire of their net, so they mark a gap that
+  the drawn metal fills; the others have not been read. No routing item
+  is pending as a fault of the tool, so the check fails on any marker
+  until each is shown false or repaired. `check-router` reads the marker
+  count of the flow's own router, which drew the wires, so it is not an
+  independent check of the rules.
 - Hand-off views: `make views` writes only the partition's LEF, Liberty,
   netlist and SPEF; the top's LEF, Liberty, netlist and SPEF views and
   the SDC views of both levels are not yet written (Integration notes,
@@ -185,10 +177,10 @@ under keys without a colon for the project's own checks:
 - Partition hold at FF is +6.5 ps alone and +1.7 ps in flat timing across
   the hierarchy (run 038), which leaves almost no margin for a later
   change of the partition or its views.
-- `make signoff` has not been run through from a clean checkout. Its
-  first such run (run 045, previous RTL) built both levels to GDS and ran
-  the partition's `signoff run` and the top's slack and electrical
-  checks, but was stopped before the top's whole `signoff run`. The top's
+- `make signoff` has not been run through from a clean checkout. Run
+  046 built both levels to GDS from an empty build folder and ran the
+  top's slack and electrical checks, but not the top's whole `signoff
+  run`. The top's
   only whole `signoff run` is run 043's; its routing, ir, exceptions and
   levels checks had not ended at its landing, and the figures of run 038
   stand for ir above.
@@ -232,6 +224,8 @@ the slew limit and removes only their wires, and its router
 minutes (run 045). From a clean checkout the top's synthesis, placement,
 tree and global route take about 70 minutes, and `top-final` about 9
 hours more at these thread counts (run 045).
+On the machine of run 046, `make -j 2 bank-views top-final` from an empty
+build folder took 5 h 10 min at the same thread counts.
 `scripts/path_excerpts.py` writes the worst setup and hold path of each mode
 and corner from a sign-off run's timing reports (runs/043_paths.txt). Other targets: `make model`
 (Murphi models, outside CI), `make bank-final`, `make views`, `make

@@ -27,10 +27,10 @@ FLAT_STA      := python3 $(ROOT)/scripts/flat_sta.py
 TOP_FLOORPLAN := openroad -python -exit $(ROOT)/scripts/check_top_floorplan.py
 VT_SHARE      := python3 $(ROOT)/scripts/vt_share.py
 
-OWN_CHECKS := check-flat check-top-floorplan check-vt check-power-sources check-router check-scan-shift-bank check-scan-shift-top \
-              check-reset-x
+OWN_CHECKS := check-flat check-top-floorplan check-vt check-power-sources check-router check-route-markers \
+              check-scan-shift-bank check-scan-shift-top check-reset-x
 
-.PHONY: check-own check-own-fail $(OWN_CHECKS)
+.PHONY: check-own check-own-fail route-markers-table $(OWN_CHECKS)
 
 # -----------------------------------------------------------------------------
 # All own checks
@@ -92,6 +92,35 @@ check-router:
 	$(ROUTER_MARKERS) $(TOP_ROUTE_LOG) $(TOP_ROUTE_DRC) $(CHECKS_OUT)/router_markers.json
 
 # -----------------------------------------------------------------------------
+# Markers of sign-off's routing check at the top
+# -----------------------------------------------------------------------------
+
+# Sign-off's routing check keeps only the markers that its checker finds at
+# each of its tile sizes, and its pending rows name a rule and a layer, not a
+# place. This check holds every marker of every tile size's report and of
+# violations.txt, by rule, layer, sources and place, to the table
+# signoff/mtu_top.route_markers.txt: each must be listed, each listed as false
+# must be judged false again on the merged metal, and each miss must give
+# its cause.
+ROUTE_MARKERS  = $${PYTHON_EXE:-python3} $(ROOT)/scripts/route_markers.py
+PLATFORM_LEF   = $(ROOT)/build/platform/asap7/lef
+ROUTE_LEFS     = --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+                 $(foreach lef,$(wildcard $(PLATFORM_LEF)/asap7sc7p5t_*.lef $(PLATFORM_LEF)/fakeram*.lef) \
+                     $(ROOT)/build/mtu_bank/views_place/mtu_bank.lef,--lef $(lef))
+TOP_ROUTING    ?= $(ROOT)/build/signoff/mtu_top/routing
+TOP_LAYOUT_DEF ?= $(ROOT)/build/signoff/mtu_top/layout/final.def
+ROUTE_TABLE    := $(ROOT)/signoff/mtu_top.route_markers.txt
+
+check-route-markers:
+	$(ROUTE_MARKERS) check --routing $(TOP_ROUTING) --def $(TOP_LAYOUT_DEF) $(ROUTE_LEFS) --table $(ROUTE_TABLE)
+
+# Writes the table anew from a sign-off run (each marker not judged false
+# becomes a miss with ROUTE_CAUSE); not part of check-own
+route-markers-table:
+	$(ROUTE_MARKERS) classify --routing $(TOP_ROUTING) --def $(TOP_LAYOUT_DEF) $(ROUTE_LEFS) --table $(ROUTE_TABLE) \
+	    --cause "$(ROUTE_CAUSE)"
+
+# -----------------------------------------------------------------------------
 # Each check fails on a bad input
 # -----------------------------------------------------------------------------
 
@@ -136,6 +165,13 @@ FAIL_BUMPS := $(POWER_SOURCES) --check $(CASES)/moved_bump.txt $(ROOT)/signoff/m
 
 FAIL_VT := $(VT_SHARE) $(CASES)/slvt_heavy_top.v $(CASES)/late_clock_bank.v $(FAIL_OUT)/vt_share.json
 
+# Real violations listed as false (two wires 12 nm apart, line ends 12 and
+# 10 nm apart diagonally, two ends 20 nm apart on one track, a 10 nm gap in
+# one net, a lone 9 nm patch) and one marker left out of the table
+ROUTE_CASE := $(CASES)/route_markers
+FAIL_ROUTE_MARKERS = $(ROUTE_MARKERS) check --routing $(ROUTE_CASE) --def $(ROUTE_CASE)/final.def \
+                     --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --table $(ROUTE_CASE)/table.txt
+
 FAIL_ROUTER := $(ROUTER_MARKERS) $(CASES)/router_capped.log $(CASES)/router_capped.rpt $(FAIL_OUT)/router_markers.json
 
 check-own-fail: check-sim-fail
@@ -146,3 +182,4 @@ check-own-fail: check-sim-fail
 	$(call expect_failure,vt-share,$(FAIL_VT),^FAIL  SLVT 41.4%)
 	$(call expect_failure,power-sources,$(FAIL_BUMPS),^power_sources: FAIL)
 	$(call expect_failure,router,$(FAIL_ROUTER),^router_markers: FAIL. 2 violations after pass 3,^FAIL  Lef58EolKeepOut M2: 1)
+	$(call expect_failure,route-markers,$(FAIL_ROUTE_MARKERS),^route_markers: FAIL. 6 markers: 0 listed false and judged false,^FAIL  not listed: Lef58EolKeepOut/M2: padnet)

@@ -87,3 +87,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 046,2026-12-29,6ad906f (RTL of e8142ab),mtu_top,route (detailed),-0.0595,-0.3436,-0.0233,,0,,rebuilt from an empty build folder with the placement tree and global-route figures above; router passes 44942 7987 5090 108 7 0 in 76 min at 12 threads; peak 42.9 GB; trim 94 cells to -19.0 ps SS
 046,2026-12-29,6ad906f (RTL of e8142ab),mtu_top,repair stage and its route,0.0018,0,0.0124,,0,,4268 instances new moved or resized; 3170 hold buffers; route from the guides passes 45750 8446 5061 170 1 0 in 73 min
 046,2026-12-29,6ad906f (RTL of e8142ab),mtu_top,swap slew stage and final,0.0149,0,0.0128,,0,,swap 78 cells to +15.1 ps SS; slew stage 25 pins on 23 nets; its route in a second attempt after DRT-1231 passes 725 25 17 0 in 37 min; final flow extraction 3 slew misses over all corners; skew 81.8 ps SS insertion 531.9 ps SS
+047,2026-12-29,82ceadd (RTL of e8142ab),mtu_top,signoff (whole run),0.0133,0,0.0066,,0,17933,SIGNOFF FAIL on record (no row of the top yet); 22 checks pass with routing drc lvs slack and ir; routing 0 violations; 182 markers at 17 um tiles and 50 at 21.3 um none at both; all 232 judged false on merged metal; ir 0.29% without the partitions' power
+047,2026-12-29,82ceadd,mtu_bank,signoff (whole run),0.0306,0,0.0065,,0,2927.4,SIGNOFF OPEN on the GDS of run 046; 24 checks pass with record and routing; open only bench coverage mutants gatesim on two_stores
+047,2026-12-29,82ceadd (RTL of e8142ab),mtu_top,own checks on the sign-off netlists,-0.0087,-0.0159,-0.0159,,,,flat timing fails on port paths only (viol_data outputs at SS and trace_data inputs at FF against the port budget read flat); between registers +14.9 ps SS and +6.5 ps FF; scan shift 48 chains and reset check pass; insertion 531.9 ps skew 81.0 ps SS

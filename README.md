@@ -26,16 +26,17 @@ write-backs while `viol_ready` was low lost their bus records, and
 `trace_ready` could still take a bundle at the first clk edge after
 `rst_n` fell. The partition's RTL is unchanged. Both levels were laid
 out again from an empty build folder (run 046, flow of 27e7bda, built
-at 6ad906f): the partition with the figures of run 111, and the top
-through every stage of `top-final` to its final database and GDS. On
-that final top `signoff run --only slack,electrical` passes slack
-(setup +13.3 ps at SS, hold +6.6 ps at FF, both modes) and leaves 3
-pins over the slew limit at SS, 2 at TT and 2 at FF, worst 0.407 ns.
-The top's whole `signoff run` has not run on it. Its routing check was
-started and ended unfinished: at the first of its three tile sizes it
-had 108 markers in the four westmost strips, not yet confirmed at the
-other two sizes, and the four of them read against the DEF mark a gap
-that the drawn M2 wire fills.
+at 6ad906f). The top's whole `signoff run` on that final database (run
+047, from a checkout of 82ceadd) ends SIGNOFF FAIL: 22 checks pass,
+routing, drc, lvs, slack and ir among them; `record` fails because
+runs/signoff.csv had no row of the top yet; size, electrical (3 slew
+pins), levels and the items that `two_stores` holds open are open. The
+routing check ran to its end with no rule violation, and each of the
+232 markers that its two tile sizes found alone was judged against the
+drawn metal and listed as false in signoff/mtu_top.route_markers.txt.
+The own checks pass on the sign-off netlists and SPEFs except flat
+timing, which misses port budgets by 8.7 ps (setup) and 15.9 ps (hold)
+when the mean clock arrival that sets them is read flat.
 
 ## Targets and results
 
@@ -50,8 +51,12 @@ RTL of fedb50e) and from `signoff run --only slack,electrical` at
 9ce8daf.
 The top's figures of run 046 (RTL of e8142ab) come from the final
 database that `make -j 2 bank-views top-final` built from a checkout of
-6ad906f and from `signoff run --only slack,electrical` on it; top figures
-named as earlier runs are of the RTL of fedb50e. Figures named as run 038 (flow of ae8fa25) were judged by `signoff run`
+6ad906f and from `signoff run --only slack,electrical` on it. The top's
+figures of run 047 come from the whole `signoff run` on that same
+database from a checkout of 82ceadd, and from the own checks on the
+netlists and SPEFs that it and the partition's `signoff run` wrote; its
+worst paths are in runs/047_paths.txt. Top figures named as runs before
+046 are of the RTL of fedb50e. Figures named as run 038 (flow of ae8fa25) were judged by `signoff run`
 in groups, and its own checks ran on its sign-off netlists and SPEFs. Run
 039 is that database with the M9 bump pads removed by the final stage.
 The bench, coverage and mutant figures are from e8142ab. Figures that rest
@@ -64,25 +69,25 @@ views are estimates.
 | Hit latency | at most 9 cycles | 8 in `workload`; worst qualifying hit 9 over all runs | bench, e8142ab |
 | Two stores per bundle | 2.0 lookups per cycle | 1.000, open | bench `two_stores`, run 201 |
 | clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +30.6 ps routed, extracted parasitics | run 111 |
-| clk, top | as above | +13.3 ps at SS in both modes (`signoff --only slack,electrical`, run 046); run 045: +16.9 ps; +14.7 ps at SS (`signoff`, run 043; run 042: -1.3 ps on one path); +12.6 ps at SS in flat timing across the hierarchy (`flat_sta.py`, run 043) | runs 042, 043, 046 |
-| Hold at SS and FF | no violation | partition +6.5 ps at FF; top +6.6 ps at FF in both modes (`signoff --only slack,electrical`, run 046); run 045: +7.4 ps; +7.6 ps at FF, +22.8 ps at TT, +35.8 ps at SS in both modes (`signoff`, run 043; run 037: -24.8 ps at FF); +1.8 ps at FF, +16.7 ps at TT, +33.2 ps at SS in flat timing (`flat_sta.py`, run 043) | runs 111, 043, 046 |
+| clk, top | as above | +13.3 ps at SS in both modes (`signoff`, runs 046 and 047); between registers +14.9 ps at SS in flat timing across the hierarchy, and -8.7 ps at the `viol_data` outputs against the port budget when the mean clock arrival is read flat (`flat_sta.py`, run 047), open; run 045: +16.9 ps; +14.7 ps at SS (`signoff`, run 043; run 042: -1.3 ps on one path); +12.6 ps at SS in flat timing across the hierarchy (`flat_sta.py`, run 043) | runs 042, 043, 046, 047 |
+| Hold at SS and FF | no violation | partition +6.5 ps at FF; top +6.6 ps at FF in both modes (`signoff`, runs 046 and 047); between registers and macros +6.5 ps at FF in flat timing, and -15.9 ps from `trace_data` into `u_intake` against the port budget read flat (`flat_sta.py`, run 047), open; run 045: +7.4 ps; +7.6 ps at FF, +22.8 ps at TT, +35.8 ps at SS in both modes (`signoff`, run 043; run 037: -24.8 ps at FF); +1.8 ps at FF, +16.7 ps at TT, +33.2 ps at SS in flat timing (`flat_sta.py`, run 043) | runs 111, 043, 046, 047 |
 | Slew | Liberty's limit (0.32 ns) | partition clean; top 3 pins over at SS, 2 at TT, 2 at FF in both modes, worst 0.407 ns, after the slew stage and its route (`signoff --only slack,electrical`, run 046), open; run 045: 32, 27 and 29; run 043: 66 at SS, 41 at TT, 56 at FF; run 042: 109 at SS; run 038: 1,389 at SS | runs 111, 038, 042, 043, 045, 046 |
-| Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 531.9 ps at SS, 435.6 ps at TT, 385.4 ps at FF at the top's registers and partition pins (flow, run 046); 538.7 ps at SS, 435.3 ps at TT, 382.6 ps at FF over 35,536 registers and 96 macros, partitions included (`flat_sta.py`, run 043) | runs 111, 043, 046 |
-| Skew | at most 100 ps | partition 45.0 ps at SS; top 81.8 ps at SS, 80.3 ps at TT, 79.5 ps at FF to the top's registers and partition pins (flow, run 046); 80.1 ps at SS, 69.7 ps at TT, 66.6 ps at FF across the hierarchy (`flat_sta.py`, run 043) | runs 111, 043, 046 |
+| Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 531.9 ps at SS, 435.6 ps at TT, 385.4 ps at FF at the top's registers and partition pins (flow, run 046); 531.9 ps at SS, 435.6 ps at TT, 385.4 ps at FF over 35,542 sinks, partitions included (`flat_sta.py`, run 047) | runs 111, 046, 047 |
+| Skew | at most 100 ps | partition 45.0 ps at SS; top 81.8 ps at SS, 80.3 ps at TT, 79.5 ps at FF to the top's registers and partition pins (flow, run 046); 81.0 ps at SS, 79.8 ps at TT, 79.1 ps at FF across the hierarchy (`flat_sta.py`, run 047) | runs 111, 046, 047 |
 | SLVT share | at most 32% of cells | partition 24.2% routed; top 24.8% of its own 138,949 cells; 24.5% of 320,445 cells with eight partition copies (`vt_share.py`) | runs 111, 046 |
 | Partition utilization | 53% | 53.0% (`check_top_floorplan.py`) | runs 111, 046 |
 | Top channels | at most 12 um | 10.31 um (`check_top_floorplan.py` on the final database) | run 046 |
 | Top outline | 2:1 | ratio 2.000, 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 046 |
-| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6; top on M2-M7, the repair stage's full route and the slew stage's route each to the flow's router's end with no marker by that router's count (`check-router`, run 046); `signoff`'s routing check passed on run 038, and on run 046 had 108 markers in the four westmost strips at the first of its three tile sizes when it was ended unfinished (run 043: 157 in eight strips), open | runs 111, 038, 043, 046 |
-| Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038) | runs 111, 038, 039 |
-| DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 043 (the deck on 673 of 3,362 windows; 647,417 markers in 19 rules that stock blocks break too, which sign-off does not judge); run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 038, 039, 043 |
+| Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6, `signoff`'s routing check clean; top on M2-M7 (2.19 m of wire, 1,746,195 vias): `signoff`'s routing check ran to its end with 0 rule violations, no open in 140,304 signal nets and no short; the 182 markers of its 17 um tiles and the 50 of its 21.3 um tiles, none at both, each judged false on the merged metal (`route_markers.py`); the flow's own router ended each of its routes with no marker (`check-router`) | runs 047, 046 |
+| Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038); run 047's 0.29% with 31.7 mW leaves the partitions' power out, since its run started before the partition's run on the same GDS existed | runs 111, 038, 039, 047 |
+| DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 047 (the deck on 673 of 3,362 windows; 647,304 markers in 19 rules that stock blocks break too, which sign-off does not judge; no open in 140,306 nets, no short); run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 039, 047 |
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
-| Top cells | 17,000 planned, limit 34,000 | 111,566 in synthesis; 99,085 without buffers and ties as `signoff` counts them (run 038), open | run 038 |
+| Top cells | 17,000 planned, limit 34,000 | 112,104 in synthesis; 99,544 without buffers and ties as `signoff` counts them, open | run 047 |
 | Coverage | 90% of lines and branches | 99.6% and 99.3% (run without `two_stores`), open | bench, e8142ab (run 046) |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (run without `two_stores`), open | bench, e8142ab (run 046) |
 | Gate-level runs | every bench run on the netlists | partition 22 of 24, top 22 of 24, each on the synthesized and the final netlist: all but `two_stores` | runs 113, 032 |
-| Scan chains | every chain shifts its length | 44 top chains (36,516 flops, longest 1,084) and 4 partition chains (735 each) on the final netlists (`scan_shift.py`) | run 043 |
-| Reset | no control output unknown after reset | 64 outputs known from cycle 4 on the final netlists (`reset_xcheck.py`) | run 043 |
+| Scan chains | every chain shifts its length | 44 top chains (36,520 flops, longest 1,084) and 4 partition chains (735 each) on the final netlists (`scan_shift.py`) | run 047 |
+| Reset | no control output unknown after reset | 64 outputs known from cycle 4 on the final netlists (`reset_xcheck.py`) | run 047 |
 
 ## Closed and open
 
@@ -105,11 +110,12 @@ Closed at this commit:
   runs/signoff.csv and judged again on the current RTL files (run 114). It
   fails only on the items that `two_stores` holds open (bench, coverage,
   mutants, gate-level runs). Rebuilt from a clean checkout of 275eda8
-  (run 045), it gives the same figures, and its `signoff run` passes 24
-  checks, record included, with only those four open.
+  (run 045) and from an empty build folder (run 046), it gives the same
+  figures, and its `signoff run` on the GDS of run 046 passes 24 checks,
+  record and routing included, with only those four open (run 047).
 - The partition's placed timing within the goal of -62 ps at SS.
 
-Reached on the top of the RTL of e8142ab (run 046):
+Reached on the top of the RTL of e8142ab (runs 046 and 047):
 - Placement within the goal of -62 ps at SS (-2.6 ps, two failing
   endpoints), a floorplan with empty channels and a clock tree; global
   routing with 3 overflows at one channel mouth.
@@ -117,25 +123,27 @@ Reached on the top of the RTL of e8142ab (run 046):
   flavour trim, the repair stage with a full route from the guides, the
   flavour swap, the slew stage with its route, the final database and
   GDS, each route to the flow's router's end with no marker by its count.
-- `signoff`'s slack in both modes at SS, TT and FF (setup +13.3 ps at SS,
-  hold +6.6 ps at FF, 36 of 36 items).
-- The own checks that read the flow's files or the netlist that
-  `signoff` wrote: router markers, top floorplan, drop-analysis feed
-  points and SLVT share.
-
-Reached on the top of the previous RTL (fedb50e), and not yet run on
-that of e8142ab:
-- In the whole `signoff run` of run 043: lock, design, structure, equiv,
-  rtl, crossings, placement, grid, macros, lvs (no open or short on the
-  traced GDS), drc (no rule beyond a stock block's on 673 of the 3,362
-  windows), power, parasitics, corners, sdc, clocks and constrained; on
-  run 038, judged in groups, exceptions and ir too.
-- Every own check of the project on run 043's sign-off netlist and SPEFs
-  (flat timing, clock insertion and skew across the hierarchy, the top
-  floorplan, the SLVT share, the drop-analysis feed points, the scan
-  shift of all 48 chains, the four-state reset check), and on run 045 all
-  but flat timing. On run 046, flat timing, scan shift and the reset
-  check have not run.
+- In the whole `signoff run` of run 047: lock, design, structure, equiv,
+  rtl, lvs (no open in 140,306 nets, no short, every port labelled),
+  crossings, grid, placement, macros, power, parasitics, slack (setup
+  +13.3 ps at SS, hold +6.6 ps at FF, 36 of 36 items), corners, ir,
+  exceptions, constrained, clocks, sdc, drc (no rule beyond a stock
+  block's on 673 of the 3,362 windows), routing and goals.
+- Routing: the check ran to its end with 0 rule violations, no open and
+  no short. Its checker found 182 markers at a tile size of 17 um and 50
+  at 21.3 um, none at both, and the check keeps only those found at
+  every size. `route_markers.py` judged each of the 232 on the merged
+  metal of its sources in the check's own copy of the wires: 177 lie on
+  one merged polygon of one net, 1 between two polygons of one net that
+  keep the rules, and 54 between two sources whose merged metal keeps
+  the LEF's spacing, end-of-line, keep-out and corner rules. No routing
+  item is pending, so the check fails on any marker of a later run, and
+  `check-route-markers` fails on any marker of either tile size that
+  signoff/mtu_top.route_markers.txt does not list as judged false.
+- The own checks on the sign-off netlists and SPEFs of both levels: scan
+  shift of all 48 chains, the four-state reset check, clock insertion and
+  skew across the hierarchy, top floorplan, SLVT share, drop-analysis
+  feed points, router markers and routing markers (run 047).
 
 Open, with their rows in signoff/pending where `signoff` judges them, and
 under keys without a colon for the project's own checks:
@@ -144,29 +152,38 @@ under keys without a colon for the project's own checks:
   cycles (second review case 3). Because that run fails, the coverage,
   mutant and gate-level checks refuse to judge, and the figures above come
   from a copy of the configuration without it.
-- The top of the RTL of e8142ab (run 046) is laid out to its final
-  database, but its whole `signoff run` and the own checks on the
-  netlists and SPEFs that it writes (flat timing, scan shift, reset) have
-  not run on it.
+- Record: runs/signoff.csv had no row of the top, so the `record` check
+  of run 047 failed and its verdict is SIGNOFF FAIL. A whole run with
+  `--record` on the same database writes the row; until a later whole
+  run compares against it, the top's record is not judged.
+- Flat timing (`check-flat`) fails on port paths: -8.7 ps at SS at the
+  `viol_data` outputs and -15.9 ps at FF from `trace_data` into
+  `u_intake` (run 047). The top's SDC takes the port budgets from the
+  register nearest the mean clock arrival; read flat, with the 23,616
+  clock sinks of the partitions, that register is clocked 22 ps earlier
+  at SS than in sign-off's session, where the partitions are timing
+  views and the same ports pass. Which reference the chip takes is open.
+  Between registers the flat session's worst setup is +14.9 ps at SS and
+  its worst hold +6.5 ps at FF.
+- IR drop of run 047 (0.29%, 31.7 mW) leaves out the partitions' power,
+  because that run started before the partition's run on the same GDS
+  existed; run 039's 1.71% with the partitions stands.
 - Slew: on the final top of run 046, 3 pins at SS, 2 at TT and 2 at FF
   are over the limit, worst 0.407 ns at the input of a long-wire buffer
   (run 045: 32, 27 and 29); the pending row gives them. The slew stage
   repairs at a 40% margin on the swap stage's extraction and left none
   over on its estimates; a repair that reads the routed extraction is
   not written.
-- Routing: `signoff`'s routing check has not run to its end on the top.
-  On run 046 it was ended unfinished at the first of its three tile
-  sizes, with 108 markers in the four westmost strips of the die (68
-  end-of-line keep-out, 16 metal spacing, 12 corner spacing, 8
-  end-of-line spacing and 4 minimum width, on M2 to M5), which the other
-  two sizes had not yet confirmed; run 043 had 157 in eight strips. Four
-  of them, read against the DEF, lie in the 8 nm between two via pads
-  inside one continuous M2 wire of their net, so they mark a gap that
-  the drawn metal fills; the others have not been read. No routing item
-  is pending as a fault of the tool, so the check fails on any marker
-  until each is shown false or repaired. `check-router` reads the marker
-  count of the flow's own router, which drew the wires, so it is not an
-  independent check of the rules.
+- The routing markers' judgement is the project's own reading of five
+  LEF rules (spacing, end-of-line spacing, end-of-line keep-out, corner
+  spacing, minimum width) on merged metal, in their strictest form
+  except for one point: rule values are taken on the 1 nm database grid,
+  as OpenDB reads them for the router. On M4 and M5 the keep-out's side
+  extension of 0.02425 um is then 24 nm, and a wire on the next track
+  stands 24 nm away; read exactly, it would reach 0.25 nm into that
+  track, and 7,687 of 10,210 ends of line on M4 in a 40 by 50 um window
+  would break it, at places the checker does not mark. Nine of the 54
+  two-source markers are false only by the grid reading (run 047).
 - Hand-off views: `make views` writes only the partition's LEF, Liberty,
   netlist and SPEF; the top's LEF, Liberty, netlist and SPEF views and
   the SDC views of both levels are not yet written (Integration notes,
@@ -174,16 +191,13 @@ under keys without a colon for the project's own checks:
 - The top is far over its planned size (specification, section 12).
 - The partition's recorded run is SIGNOFF OPEN on the two_stores items,
   which keeps the top's `levels` check open.
-- Partition hold at FF is +6.5 ps alone and +1.7 ps in flat timing across
-  the hierarchy (run 038), which leaves almost no margin for a later
-  change of the partition or its views.
+- Partition hold at FF is +6.5 ps alone and +6.5 ps in flat timing
+  across the hierarchy (run 047, into the SRAM `u_data_w2_lo` of each
+  copy), which leaves almost no margin for a later change of the
+  partition or its views.
 - `make signoff` has not been run through from a clean checkout. Run
-  046 built both levels to GDS from an empty build folder and ran the
-  top's slack and electrical checks, but not the top's whole `signoff
-  run`. The top's
-  only whole `signoff run` is run 043's; its routing, ir, exceptions and
-  levels checks had not ended at its landing, and the figures of run 038
-  stand for ir above.
+  046 built both levels to GDS from an empty build folder, and run 047
+  ran both levels' whole `signoff run` and the own checks on that build.
 
 ## Use
 
@@ -262,6 +276,7 @@ The checks are listed in the following table.
 | Reset | Four-state simulation of the top with eight partition copies, started from an unknown state with both resets held for 8 clk cycles | No control output unknown from cycle 8 | `reset_xcheck.py` |
 | Drop-analysis feed points | The [power] sources of the top's sign-off configuration against the bumps that the grid stage draws | Every bump fed at its three points, nothing else | `power_sources.py` |
 | Router markers (the flow's own router's count; not an independent check of the rules) | The last pass of the slew stage's detailed route in its log, and the router's DRC report | No marker, every line read | `router_markers.py` |
+| Routing markers by place | Every marker that the checker of `signoff`'s routing check of the top found at any of its tile sizes (routing/tile*.rpt) and every one that the check kept (routing/violations.txt), read with the check's own copy of the wires (routing/nets.def), against signoff/mtu_top.route_markers.txt. A marker listed as false is judged again on the merged metal of its sources: for one net, its box lies on one merged polygon that is at least the minimum width and has no gap under the minimum spacing within 100 nm; for two sources (nets with their cell pins, or a cell's own shapes), the LEF's spacing, end-of-line spacing, end-of-line keep-out and corner spacing hold between their merged metal within 100 nm, each in its strictest form (PARALLELEDGE not required, ENDTOEND in front of every end). Only those rules and one-net minimum width are judged | Every marker listed; every false one judged false again; every miss with its cause | `route_markers.py` |
 
 Neither level's SDC limits the clock-path slew (it has no
 `set_max_transition -clock_path`), so no slew check is written. The
@@ -283,6 +298,7 @@ the expected line. The cases are listed in the following table.
 | Reset | `reset_unreset_top.v`, a valid flop without reset | `FAIL viol_valid: never known` |
 | Feed points | `moved_bump.txt`, two bumps that the configuration does not list | `power_sources: FAIL` |
 | Router markers | `router_capped.log` and `router_capped.rpt`, a route capped after pass 3 with two markers | `router_markers: FAIL, 2 violations after pass 3` |
+| Routing markers by place | `route_markers/`: a 10 nm gap inside one net, two line ends 12 and 10 nm apart diagonally, two ends 20 nm apart on one track, two wires 12 nm apart and a lone 9 nm patch, each listed as false, and one marker left out of the table | `route_markers: FAIL, 6 markers: 0 listed false and judged false` and `FAIL  not listed: Lef58EolKeepOut/M2: padnet` |
 
 ## Layout of the repository
 

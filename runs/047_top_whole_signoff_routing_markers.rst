@@ -47,8 +47,12 @@ its power and drop counted none for them (runs 038 and 039: 549.6 mW,
 1.71% on VSS with the bump pads removed).
 
 The ``record`` check had never had a row of the top, so it failed. A
-second whole run with ``--record`` was started on the same database to
-write the top's figures to runs/signoff.csv.
+second whole run with ``--record`` (ten jobs, after the partition's run
+below) on the same database wrote the top's figures to runs/signoff.csv
+and ends SIGNOFF OPEN. Its power check counts each partition copy with the 64.77
+mW of the partition's own run, and its drop is 1.71% on VSS and 1.41% on
+VDD with 549.8 mW, as in run 039; its other checks give the figures
+above.
 
 The partition's ``signoff run`` (four jobs, 30 min) on its final GDS of
 run 046 is SIGNOFF OPEN: 24 checks pass, record included, and bench,

@@ -29,7 +29,8 @@ out again from an empty build folder (run 046, flow of 27e7bda, built
 at 6ad906f). The top's whole `signoff run` on that final database (run
 047, from a checkout of 82ceadd) ends SIGNOFF FAIL: 22 checks pass,
 routing, drc, lvs, slack and ir among them; `record` fails because
-runs/signoff.csv had no row of the top yet; size, electrical (3 slew
+runs/signoff.csv had no row of the top yet, and a second whole run with
+`--record` on the same database wrote that row and ends SIGNOFF OPEN; size, electrical (3 slew
 pins), levels and the items that `two_stores` holds open are open. The
 routing check ran to its end with no rule violation, and each of the
 232 markers that its two tile sizes found alone was judged against the
@@ -79,7 +80,7 @@ views are estimates.
 | Top channels | at most 12 um | 10.31 um (`check_top_floorplan.py` on the final database) | run 046 |
 | Top outline | 2:1 | ratio 2.000, 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 046 |
 | Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6, `signoff`'s routing check clean; top on M2-M7 (2.19 m of wire, 1,746,195 vias): `signoff`'s routing check ran to its end with 0 rule violations, no open in 140,304 signal nets and no short; the 182 markers of its 17 um tiles and the 50 of its 21.3 um tiles, none at both, each judged false on the merged metal (`route_markers.py`); the flow's own router ended each of its routes with no marker (`check-router`) | runs 047, 046 |
-| Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038); run 047's 0.29% with 31.7 mW leaves the partitions' power out, since its run started before the partition's run on the same GDS existed | runs 111, 038, 039, 047 |
+| Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038); run 047: 1.71% on VSS and 1.41% on VDD with 549.8 mW, each partition copy at the 64.77 mW of its own run (second whole run; the first, started before the partition's run existed, counted none of it: 0.29% with 31.7 mW) | runs 111, 039, 047 |
 | DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 047 (the deck on 673 of 3,362 windows; 647,304 markers in 19 rules that stock blocks break too, which sign-off does not judge; no open in 140,306 nets, no short); run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 039, 047 |
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
 | Top cells | 17,000 planned, limit 34,000 | 112,104 in synthesis; 99,544 without buffers and ties as `signoff` counts them, open | run 047 |
@@ -153,9 +154,10 @@ under keys without a colon for the project's own checks:
   mutant and gate-level checks refuse to judge, and the figures above come
   from a copy of the configuration without it.
 - Record: runs/signoff.csv had no row of the top, so the `record` check
-  of run 047 failed and its verdict is SIGNOFF FAIL. A whole run with
-  `--record` on the same database writes the row; until a later whole
-  run compares against it, the top's record is not judged.
+  of run 047's first whole run failed and its verdict is SIGNOFF FAIL.
+  Its second whole run, with `--record` on the same database, wrote the
+  row and ends SIGNOFF OPEN; the top's record is judged only by a later whole
+  run against that row.
 - Flat timing (`check-flat`) fails on port paths: -8.7 ps at SS at the
   `viol_data` outputs and -15.9 ps at FF from `trace_data` into
   `u_intake` (run 047). The top's SDC takes the port budgets from the
@@ -165,9 +167,6 @@ under keys without a colon for the project's own checks:
   views and the same ports pass. Which reference the chip takes is open.
   Between registers the flat session's worst setup is +14.9 ps at SS and
   its worst hold +6.5 ps at FF.
-- IR drop of run 047 (0.29%, 31.7 mW) leaves out the partitions' power,
-  because that run started before the partition's run on the same GDS
-  existed; run 039's 1.71% with the partitions stands.
 - Slew: on the final top of run 046, 3 pins at SS, 2 at TT and 2 at FF
   are over the limit, worst 0.407 ns at the input of a long-wire buffer
   (run 045: 32, 27 and 29); the pending row gives them. The slew stage

@@ -90,4 +90,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 047,2026-12-29,82ceadd (RTL of e8142ab),mtu_top,signoff (whole run),0.0133,0,0.0066,,0,17933,SIGNOFF FAIL on record (no row of the top yet); 22 checks pass with routing drc lvs slack and ir; routing 0 violations; 182 markers at 17 um tiles and 50 at 21.3 um none at both; all 232 judged false on merged metal; ir 0.29% without the partitions' power
 047,2026-12-29,82ceadd,mtu_bank,signoff (whole run),0.0306,0,0.0065,,0,2927.4,SIGNOFF OPEN on the GDS of run 046; 24 checks pass with record and routing; open only bench coverage mutants gatesim on two_stores
 047,2026-12-29,82ceadd (RTL of e8142ab),mtu_top,own checks on the sign-off netlists,-0.0087,-0.0159,-0.0159,,,,flat timing fails on port paths only (viol_data outputs at SS and trace_data inputs at FF against the port budget read flat); between registers +14.9 ps SS and +6.5 ps FF; scan shift 48 chains and reset check pass; insertion 531.9 ps skew 81.0 ps SS
-047,2026-12-29,ef1f42c (RTL of e8142ab),mtu_top,signoff (whole run with --record),0.0133,0,0.0066,,0,17933,SIGNOFF OPEN; record row written to runs/signoff.csv; 22 checks pass; routing again 0 violations and the same 232 markers; ir 1.71% VSS 1.41% VDD with 549.8 mW counting each partition at 64.77 mW
+047,2026-12-29,working tree between 82ceadd and ef1f42c (RTL of e8142ab),mtu_top,signoff (whole run with --record),0.0133,0,0.0066,,0,17933,SIGNOFF OPEN; record row written to runs/signoff.csv; 22 checks pass; routing again 0 violations and the same 232 markers; ir 1.71% VSS 1.41% VDD with 549.8 mW counting each partition at 64.77 mW

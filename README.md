@@ -56,7 +56,9 @@ database that `make -j 2 bank-views top-final` built from a checkout of
 figures of run 047 come from the whole `signoff run` on that same
 database from a checkout of 82ceadd, and from the own checks on the
 netlists and SPEFs that it and the partition's `signoff run` wrote; its
-worst paths are in runs/047_paths.txt. Top figures named as runs before
+worst paths are in runs/047_paths.txt. The drop figures of run 047 come
+from its second whole run, with `--record`, from the working tree between
+82ceadd and ef1f42c (only the text of pending rows differed). Top figures named as runs before
 046 are of the RTL of fedb50e. Figures named as run 038 (flow of ae8fa25) were judged by `signoff run`
 in groups, and its own checks ran on its sign-off netlists and SPEFs. Run
 039 is that database with the M9 bump pads removed by the final stage.

@@ -81,9 +81,12 @@ ordered_pins [concat [port_bits rst_n] [port_bits scan_out*]] [span bottom [expr
 
 # clk enters under the middle channel, which is east of the edge's middle
 # because the west column is wider than the east one. The trunk then runs
-# straight up the channel to the spine.
+# straight up the channel to the spine. The pin lies on an M7 track and is
+# as wide as an M7 wire: the kit allows no M7 shape whose horizontal width is
+# an even multiple of the minimum width (rule M7.W.3 of the ASAP7 design rule
+# manual, section 3.16).
 set clk_x [expr {round(($channel_x - 0.016) / 0.064) * 0.064 + 0.016}]
-place_pin -pin_name clk -layer M7 -location [list $clk_x 0.3] -pin_size {0.064 0.6}
+place_pin -pin_name clk -layer M7 -location [list $clk_x 0.3] -pin_size {0.032 0.6}
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 

@@ -1630,7 +1630,9 @@ in place by the top testbench. The runs are listed in the following table.
        replacement program on every set of every bank that checks each
        pseudo-LRU decision and one fill per new line, and four buffered
        stores to one set in every bank, rotated over the ways, whose
-       write-backs are read back from each way
+       write-backs are read back from each way; after a reset, the hit and
+       miss counts of sixteen loads to new lines and of the same loads again
+       (each request counted once, the run after a fill not a hit)
    * - ``forwarding``
      - Load in the next bundle, in the same bundle and behind a miss, and
        the younger of two stores taken from each of the 16 store-queue

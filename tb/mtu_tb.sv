@@ -1113,6 +1113,37 @@ module mtu_tb;
       l2_ready_percent = 100;
       check_replacement();
       check_status();
+
+      // Event counts of lookups that miss and of their runs after the fill
+      start(standard_config());
+      check_event_counts();
+    endtask
+
+    // Each request is counted once: as a miss when its first array read
+    // misses, or as a hit when it completes; the run after a fill is not
+    // counted. Sixteen loads to lines that no bank holds after the reset,
+    // two per bank in two sets, then the same sixteen loads again. The
+    // counters start at 0 after the reset of start().
+    task automatic check_event_counts();
+      localparam int LOADS = 16;
+      bit [31:0] hits, misses;
+      int        reads_before;
+      reads_before = l2_reads;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < LOADS; k++)
+          push(load(CL_QUIET, 6'd0, address(BASE0, 3, 40 + k / 8, k % 8, k)));
+        quiesce();
+        cycles(400);
+        read_reg(REG_HITS, hits);
+        read_reg(REG_MISSES, misses);
+        if (misses != 32'(LOADS))
+          fail($sformatf("pass %0d: miss count %0d after %0d loads to new lines, expected %0d", pass, misses, LOADS, LOADS));
+        if (hits != 32'(pass * LOADS))
+          fail($sformatf("pass %0d: hit count %0d, expected %0d: a run after a fill is not a hit", pass, hits, pass * LOADS));
+        if (l2_reads - reads_before != LOADS)
+          fail($sformatf("pass %0d: %0d fills for %0d new lines", pass, l2_reads - reads_before, LOADS));
+      end
+      note($sformatf("event counts after two passes of %0d loads: %0d hits, %0d misses", LOADS, hits, misses));
     endtask
 
     // 3. Store to load forwarding

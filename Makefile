@@ -21,10 +21,11 @@ include flow/sim.mk
 # -----------------------------------------------------------------------------
 
 # Reference model, the bench of the top with coverage, the partition through
-# placement with its floorplan check, and the early constraint checks of both
-# levels. Mutants join the bench check once every run passes and take about
-# 30 minutes (signoff/pending).
-ci: refmodel bench bank-check early-bank early-top
+# placement with its floorplan check, the early constraint checks of both
+# levels, and the metal rules on both floorplans after their supply grids
+# (and on a bad case). Mutants join the bench check once every run passes
+# and take about 30 minutes (signoff/pending).
+ci: refmodel bench bank-check early-bank early-top check-metal-plan check-metal-fail
 
 refmodel:
 	python3 -m unittest discover -s model -p 'test_*.py' -v

@@ -28,7 +28,7 @@ TOP_FLOORPLAN := openroad -python -exit $(ROOT)/scripts/check_top_floorplan.py
 VT_SHARE      := python3 $(ROOT)/scripts/vt_share.py
 
 OWN_CHECKS := check-flat check-top-floorplan check-vt check-power-sources check-router check-route-markers \
-              check-scan-shift-bank check-scan-shift-top check-reset-x
+              check-metal-top check-metal-bank check-scan-shift-bank check-scan-shift-top check-reset-x
 
 .PHONY: check-own check-own-fail route-markers-table $(OWN_CHECKS)
 
@@ -121,6 +121,43 @@ route-markers-table:
 	    --cause "$(ROUTE_CAUSE)"
 
 # -----------------------------------------------------------------------------
+# Width multiples and gaps at short edges, whole die
+# -----------------------------------------------------------------------------
+
+# Sign-off's DRC reads only some windows of a large die, and its deck does
+# not measure gaps that face a short edge on M2, M3, M8 and M9. This check
+# reads all the design's metal of each final GDS (scripts/metal_rules.py
+# says what it measures and what it leaves out).
+METAL_RULES = $${PYTHON_EXE:-python3} $(ROOT)/scripts/metal_rules.py
+PLATFORM_LYT = $(ROOT)/build/platform/asap7/KLayout/asap7.lyt
+METAL_LEFS   = --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+               $(foreach lef,$(wildcard $(PLATFORM_LEF)/asap7sc7p5t_*.lef $(PLATFORM_LEF)/fakeram*.lef),--lef $(lef))
+TOP_GDS  ?= $(ROOT)/build/mtu_top/final.gds
+BANK_GDS ?= $(ROOT)/build/mtu_bank/final.gds
+
+check-metal-top:
+	$(METAL_RULES) $(TOP_GDS) --top mtu_top --need M2,M3,M4,M5,M6,M7,M8,M9 --json $(CHECKS_OUT)/metal_rules_top.json
+
+check-metal-bank:
+	$(METAL_RULES) $(BANK_GDS) --top mtu_bank --need M2,M3,M4,M5,M6 --json $(CHECKS_OUT)/metal_rules_bank.json
+
+# The same rules on the metal that the floorplans draw before any cell is
+# placed (pins, supply grids, the partition's abstract at the top), from
+# each level's database after its supply grid. Part of CI.
+.PHONY: check-metal-plan
+check-metal-plan: top-floorplan bank-place
+	@mkdir -p $(CHECKS_OUT)
+	echo 'read_db $(ROOT)/build/mtu_top/4_pdn.odb; write_def $(CHECKS_OUT)/top_4_pdn.def' \
+	    | openroad -no_init -no_splash -exit > $(CHECKS_OUT)/top_4_pdn_def.log 2>&1
+	echo 'read_db $(ROOT)/build/mtu_bank/4_pdn.odb; write_def $(CHECKS_OUT)/bank_4_pdn.def' \
+	    | openroad -no_init -no_splash -exit > $(CHECKS_OUT)/bank_4_pdn_def.log 2>&1
+	$(METAL_RULES) $(CHECKS_OUT)/top_4_pdn.def --top mtu_top --lyt $(PLATFORM_LYT) $(METAL_LEFS) \
+	    --lef $(ROOT)/build/mtu_bank/views_place/mtu_bank.lef \
+	    --need M2,M3,M4,M5,M6,M7,M8,M9 --json $(CHECKS_OUT)/metal_rules_top_plan.json
+	$(METAL_RULES) $(CHECKS_OUT)/bank_4_pdn.def --top mtu_bank --lyt $(PLATFORM_LYT) $(METAL_LEFS) \
+	    --need M2,M3,M4,M5,M6 --json $(CHECKS_OUT)/metal_rules_bank_plan.json
+
+# -----------------------------------------------------------------------------
 # Each check fails on a bad input
 # -----------------------------------------------------------------------------
 
@@ -174,7 +211,18 @@ FAIL_ROUTE_MARKERS = $(ROUTE_MARKERS) check --routing $(ROUTE_CASE) --def $(ROUT
 
 FAIL_ROUTER := $(ROUTER_MARKERS) $(CASES)/router_capped.log $(CASES)/router_capped.rpt $(FAIL_OUT)/router_markers.json
 
-check-own-fail: check-sim-fail
+# A 64 nm M7 pin beside a 32 nm one, 48 nm of M4 and 64 nm of M6, a line end
+# 20 nm from a long M2 side (and one at 26 nm, kept), tips of M2 28 nm
+# apart, M3 squares of 30 nm 26 nm apart, M2 corners 14 nm apart, an M8 end
+# 42 nm from a strap; M5 of 72 nm and M7 of 544 nm are kept
+FAIL_METAL = $(METAL_RULES) $(CASES)/metal_rules/bad.def --top metal_bad --lyt $(PLATFORM_LYT) \
+             --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --json $(FAIL_OUT)/metal_rules.json
+
+.PHONY: check-metal-fail
+check-metal-fail:
+	$(call expect_failure,metal-rules,$(FAIL_METAL),^metal_rules: FAIL. M2.S.2 1; M2.S.4 1; M2.S.6 1; M3.S.3 1; M4.W.3 1; M6.W.3 1; M7.W.3 1; M8.S.2 1 ,^FAIL  M7.W.3: 1. worst width 64 nm. at .1.016. 0.3. um)
+
+check-own-fail: check-sim-fail check-metal-fail
 	$(call expect_failure,flat,$(FAIL_FLAT),^FAIL  SS hold WNS -,^FAIL  TT insertion .* at capture/CLK)
 	$(call expect_failure,flat-spef,$(FAIL_SPEF),no SPEF .*late_clock_top_SS.spef)
 	$(call expect_failure,top-channel,$(FAIL_CHANNEL),u_bank0 to u_bank1 is 14.000 um)

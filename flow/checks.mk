@@ -219,7 +219,7 @@ FAIL_METAL = $(METAL_RULES) $(CASES)/metal_rules/bad.def --top metal_bad --lyt $
              --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --json $(FAIL_OUT)/metal_rules.json
 
 .PHONY: check-metal-fail
-check-metal-fail:
+check-metal-fail: bank-platform
 	$(call expect_failure,metal-rules,$(FAIL_METAL),^metal_rules: FAIL. M2.S.2 1; M2.S.4 1; M2.S.6 1; M3.S.3 1; M4.W.3 1; M6.W.3 1; M7.W.3 1; M8.S.2 1 ,^FAIL  M7.W.3: 1. worst width 64 nm. at .1.016. 0.3. um)
 
 check-own-fail: check-sim-fail check-metal-fail

@@ -214,7 +214,8 @@ FAIL_ROUTER := $(ROUTER_MARKERS) $(CASES)/router_capped.log $(CASES)/router_capp
 # A 64 nm M7 pin beside a 32 nm one, 48 nm of M4 and 64 nm of M6, a line end
 # 20 nm from a long M2 side (and one at 26 nm, kept), tips of M2 28 nm
 # apart, M3 squares of 30 nm 26 nm apart, M2 corners 14 nm apart, an M8 end
-# 42 nm from a strap; M5 of 72 nm and M7 of 544 nm are kept
+# 42 nm from a strap; M5 of 72 nm, M7 of 544 nm and two M2 wires of two nets
+# that meet end to end (one polygon once merged) are kept
 FAIL_METAL = $(METAL_RULES) $(CASES)/metal_rules/bad.def --top metal_bad --lyt $(PLATFORM_LYT) \
              --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --json $(FAIL_OUT)/metal_rules.json
 

@@ -141,6 +141,10 @@ def metal(layout, top, name, kit):
         shapes = layout.begin_shapes(top, index)
         shapes.unselect_cells(kit)
         region.insert(shapes)
+    # The flow's GDS and DEF carry each net's name as a property, and a
+    # region merges only shapes of equal properties: drop them, so that
+    # touching and overlapping metal is one polygon whatever its net
+    region.remove_properties()
     return region.merged()
 
 

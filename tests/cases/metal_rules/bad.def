@@ -10,7 +10,7 @@ PINS 2 ;
 - clk_thin + NET clk_thin + DIRECTION INPUT + USE SIGNAL
   + PORT + LAYER M7 ( -16 0 ) ( 16 600 ) + FIXED ( 3016 0 ) N ;
 END PINS
-SPECIALNETS 12 ;
+SPECIALNETS 14 ;
 - m2_tip_to_side
   + RECT M2 ( 0 10000 ) ( 2020 10018 )
   + RECT M2 ( 2040 9900 ) ( 2100 10100 ) + USE SIGNAL ;
@@ -38,6 +38,10 @@ SPECIALNETS 12 ;
   + RECT M4 ( 12000 2000 ) ( 14000 2048 ) + USE SIGNAL ;
 - m5_triple_kept
   + RECT M5 ( 12000 3000 ) ( 12072 5000 ) + USE SIGNAL ;
+- m2_abutting_kept_a
+  + RECT M2 ( 9000 9000 ) ( 9100 9018 ) + USE SIGNAL ;
+- m2_abutting_kept_b
+  + RECT M2 ( 9100 9000 ) ( 9200 9018 ) + USE SIGNAL ;
 - m7_wide_kept
   + RECT M7 ( 15000 3000 ) ( 15544 9000 ) + USE SIGNAL ;
 END SPECIALNETS

@@ -91,3 +91,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 047,2026-12-29,82ceadd,mtu_bank,signoff (whole run),0.0306,0,0.0065,,0,2927.4,SIGNOFF OPEN on the GDS of run 046; 24 checks pass with record and routing; open only bench coverage mutants gatesim on two_stores
 047,2026-12-29,82ceadd (RTL of e8142ab),mtu_top,own checks on the sign-off netlists,-0.0087,-0.0159,-0.0159,,,,flat timing fails on port paths only (viol_data outputs at SS and trace_data inputs at FF against the port budget read flat); between registers +14.9 ps SS and +6.5 ps FF; scan shift 48 chains and reset check pass; insertion 531.9 ps skew 81.0 ps SS
 047,2026-12-29,working tree between 82ceadd and ef1f42c (RTL of e8142ab),mtu_top,signoff (whole run with --record),0.0133,0,0.0066,,0,17933,SIGNOFF OPEN; record row written to runs/signoff.csv; 22 checks pass; routing again 0 violations and the same 232 markers; ir 1.71% VSS 1.41% VDD with 549.8 mW counting each partition at 64.77 mW
+048,2026-12-30,1de4108,mtu_top,floorplan (4_pdn),,,,,,,metal_rules.py PASS; on the floorplan of ab7cf3e FAIL M7.W.3 at the 64 nm clk pin (495.504 0.3 um)
+048,2026-12-30,1de4108 (RTL of e8142ab),mtu_bank,final (rebuilt from an empty build folder),0.0306,0,0.0065,,,,timing equal to run 111; metal_rules.py on the final GDS FAIL: M3.S.2 482 (21 nm from supply via pad ends) M2.S.2 2 M2.S.4 2 (8 nm) M2.S.6 2

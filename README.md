@@ -39,6 +39,16 @@ The own checks pass on the sign-off netlists and SPEFs except flat
 timing, which misses port budgets by 8.7 ps (setup) and 15.9 ps (hold)
 when the mean clock arrival that sets them is read flat.
 
+**The final top of run 046 breaks a rule of the kit.** Its `clk` pin on
+M7 is 64 nm wide, twice the minimum width, which rule M7.W.3 forbids; the
+fault lies at (495.504, 0.600) um, in none of the windows that the whole
+`signoff run` of run 047 gave its DRC deck. The floorplan now draws the
+pin 32 nm wide (commit 1de4108), and `scripts/metal_rules.py`, which
+reads the whole die, finds the 64 nm pin on the floorplan of the earlier
+flow and nothing on the current one (run 048). The top has not yet been
+laid out with the current flow, so no final top of it exists and every
+top figure below is of the layout of run 046.
+
 ## Targets and results
 
 The figures below come from the runs named in the table; runs/ holds the
@@ -83,7 +93,8 @@ views are estimates.
 | Top outline | 2:1 | ratio 2.000, 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 046 |
 | Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6, `signoff`'s routing check clean; top on M2-M7 (2.19 m of wire, 1,746,195 vias): `signoff`'s routing check ran to its end with 0 rule violations, no open in 140,304 signal nets and no short; the 182 markers of its 17 um tiles and the 50 of its 21.3 um tiles, none at both, each judged false on the merged metal (`route_markers.py`); the flow's own router ended each of its routes with no marker (`check-router`) | runs 047, 046 |
 | Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038); run 047: 1.71% on VSS and 1.41% on VDD with 549.8 mW, each partition copy at the 64.77 mW of its own run (second whole run; the first, started before the partition's run existed, counted none of it: 0.29% with 31.7 mW) | runs 111, 039, 047 |
-| DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 047 (the deck on 673 of 3,362 windows; 647,304 markers in 19 rules that stock blocks break too, which sign-off does not judge; no open in 140,306 nets, no short); run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 039, 047 |
+| DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 047 (the deck on 673 of 3,362 windows; 647,304 markers in 19 rules that stock blocks break too, which sign-off does not judge; no open in 140,306 nets, no short), but the GDS of run 046 breaks M7.W.3 at the 64 nm `clk` pin outside those windows, open until the top is laid out with the 32 nm pin of the current floorplan; run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 039, 047, 048 |
+| Width multiples and gaps at short edges | none (ASAP7 rules W.3 of M4 to M7; S.1 to S.6 of M2 and M3; S.1 to S.3 of M8 and M9) | both floorplans after their supply grids clean, the top's of the earlier flow with M7.W.3 at the `clk` pin (`metal_rules.py`, CI); partition final GDS: 488 markers, open: M3.S.2 482 (worst 21 nm from a 34 nm end of a supply via pad to a wire), M2.S.2 2 (18 nm), M2.S.4 2 (8 nm between line ends on one track), M2.S.6 2 (19.75 nm); no width multiple | run 048 |
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
 | Top cells | 17,000 planned, limit 34,000 | 112,104 in synthesis; 99,544 without buffers and ties as `signoff` counts them, open | run 047 |
 | Coverage | 90% of lines and branches | 99.6% and 99.3% (run without `two_stores`), open | bench, e8142ab (run 046) |
@@ -117,6 +128,10 @@ Closed at this commit:
   figures, and its `signoff run` on the GDS of run 046 passes 24 checks,
   record and routing included, with only those four open (run 047).
 - The partition's placed timing within the goal of -62 ps at SS.
+- Width multiples (W.3 of M4 to M7) and gaps at short edges (M2, M3, M8,
+  M9) on the whole die by `scripts/metal_rules.py`: in CI on both levels'
+  floorplans after their supply grids, which pass (run 048), and in
+  `make check-own` on both final GDS files.
 
 Reached on the top of the RTL of e8142ab (runs 046 and 047):
 - Placement within the goal of -62 ps at SS (-2.6 ps, two failing
@@ -175,6 +190,20 @@ under keys without a colon for the project's own checks:
   repairs at a 40% margin on the swap stage's extraction and left none
   over on its estimates; a repair that reads the routed extraction is
   not written.
+- Gaps at short edges (`check-metal-bank`, `check-metal-top`): the
+  partition's final GDS has 488 places where two facing edges of M2 or
+  M3 are closer than the ASAP7 design rule manual asks for their
+  lengths (run 048). 482 are on M3, where a wire passes 21 nm from the
+  34 nm end of a pad of the supply grid's via stack from M2 to M5 (25 nm
+  asked); 6 are on M2: two pairs of line ends 8 nm apart on one track,
+  two 28 nm ends 18 nm from a long side, and two pairs of corners 19.75
+  nm apart. The
+  router keeps the technology LEF's values (18 nm, with end-of-line
+  rules only for ends under 25 nm), and sign-off's DRC counts these
+  rules among those that stock blocks break and does not judge them. No
+  repair is written; it needs either supply-grid pads whose edges are
+  all over 36 nm or the manual's values in the router's rules, and both
+  levels laid out again.
 - The routing markers' judgement is the project's own reading of five
   LEF rules (spacing, end-of-line spacing, end-of-line keep-out, corner
   spacing, minimum width) on merged metal, in their strictest form
@@ -208,8 +237,10 @@ The test command, which CI runs:
 
 It runs the reference-model tests, `signoff run` of the bench and coverage
 on `mtu_top`, the partition flow through placement with
-`scripts/check_floorplan.py`, the top's synthesis, and `signoff run --early`
-on both levels. CI calls it as `make -j 4 ci`, so the top's synthesis, which
+`scripts/check_floorplan.py`, the top's synthesis, `signoff run --early`
+on both levels, the top's floorplan through its supply grid, and
+`scripts/metal_rules.py` on both levels' databases after their supply
+grids and on its failing case (`check-metal-plan`, `check-metal-fail`). CI calls it as `make -j 4 ci`, so the top's synthesis, which
 reads views of the partition written once its pins and grid are placed, runs
 beside the partition's placement. It took 29 minutes on a clean
 checkout of commit 275eda8, with an empty HOME, at low priority beside a
@@ -257,7 +288,7 @@ Some targets of the specification lie outside what `signoff` judges, and
 short scripts in scripts/ cover them. `make check-own` runs them all on the
 final netlists and parasitics that `signoff run` writes
 (build/signoff/LEVEL/layout/final.v and parasitics/CORNER.spef) and on the
-final databases of both flows. Every check runs even when an earlier one
+final databases and GDS of both flows. Every check runs even when an earlier one
 fails. Each prints one summary line (`NAME: PASS` or `NAME: FAIL`, with its
 figures) and writes its figures as JSON to build/checks/. A check that cannot
 run, because of a missing file, an unparsed line, a crash or a time-out,
@@ -276,6 +307,7 @@ The checks are listed in the following table.
 | Scan shift | A walking one and a random word through every chain of each level in Icarus, with data inputs left unknown | Each chain shifts exactly its length | `scan_shift.py` |
 | Reset | Four-state simulation of the top with eight partition copies, started from an unknown state with both resets held for 8 clk cycles | No control output unknown from cycle 8 | `reset_xcheck.py` |
 | Drop-analysis feed points | The [power] sources of the top's sign-off configuration against the bumps that the grid stage draws | Every bump fed at its three points, nothing else | `power_sources.py` |
+| Width multiples and gaps at short edges | All metal that the design draws in each level's final GDS, whole die, the kit's cells left out: width across the routing direction on M4 to M7, and the gap between facing edges on M2, M3, M8 and M9 by the full lengths of both edges, corner to corner on M2 and M3. M1 (the cells' own drawing), W.4 of M4 to M7, their adjacent-track line-end rules and S.4 to S.8 of M8 and M9 are not measured. In CI, the same on the DEF of each level's database after its supply grid (`check-metal-plan`) | ASAP7 design rule manual, sections 3.12, 3.14, 3.16 and 3.18: no width that is an even multiple of the minimum width (24 nm on M4 and M5, 32 nm on M6 and M7) up to the maximum; M2 and M3: 18 nm between edges over 36 nm, 25 nm from an edge of 36 nm or less to one over 36 nm, 27 nm between edges of 24 to 36 nm, 31 nm where either is under 24 nm and neither over 36 nm, 20 nm corner to corner; M8 and M9: 40, 43 and 46 nm by edges of 80 nm or more | `metal_rules.py` |
 | Router markers (the flow's own router's count; not an independent check of the rules) | The last pass of the slew stage's detailed route in its log, and the router's DRC report | No marker, every line read | `router_markers.py` |
 | Routing markers by place | Every marker that the checker of `signoff`'s routing check of the top found at any of its tile sizes (routing/tile*.rpt) and every one that the check kept (routing/violations.txt), read with the check's own copy of the wires (routing/nets.def), against signoff/mtu_top.route_markers.txt. A marker listed as false is judged again on the merged metal of its sources: for one net, its box lies on one merged polygon that is at least the minimum width and has no gap under the minimum spacing within 100 nm; for two sources (nets with their cell pins, or a cell's own shapes), the LEF's spacing, end-of-line spacing, end-of-line keep-out and corner spacing hold between their merged metal within 100 nm, each in its strictest form (PARALLELEDGE not required, ENDTOEND in front of every end). Only those rules and one-net minimum width are judged | Every marker listed; every false one judged false again; every miss with its cause | `route_markers.py` |
 
@@ -299,6 +331,7 @@ the expected line. The cases are listed in the following table.
 | Reset | `reset_unreset_top.v`, a valid flop without reset | `FAIL viol_valid: never known` |
 | Feed points | `moved_bump.txt`, two bumps that the configuration does not list | `power_sources: FAIL` |
 | Router markers | `router_capped.log` and `router_capped.rpt`, a route capped after pass 3 with two markers | `router_markers: FAIL, 2 violations after pass 3` |
+| Width multiples and gaps at short edges | `metal_rules/bad.def`: a 64 nm M7 pin beside a 32 nm one, 48 nm of M4, 64 nm of M6, an M2 line end 20 nm from a long side, M2 tips 28 nm apart, 30 nm M3 squares 26 nm apart, M2 corners 14 nm apart, an M8 end 42 nm from a strap; an M2 end 26 nm from a side, two M2 wires of two nets meeting end to end, 72 nm of M5 and a 544 nm M7 strap are kept | `metal_rules: FAIL. M2.S.2 1; M2.S.4 1; M2.S.6 1; M3.S.3 1; M4.W.3 1; M6.W.3 1; M7.W.3 1; M8.S.2 1` and `FAIL  M7.W.3: 1, worst width 64 nm, at (1.016, 0.3) um` |
 | Routing markers by place | `route_markers/`: a 10 nm gap inside one net, two line ends 12 and 10 nm apart diagonally, two ends 20 nm apart on one track, two wires 12 nm apart and a lone 9 nm patch, each listed as false, and one marker left out of the table | `route_markers: FAIL, 6 markers: 0 listed false and judged false` and `FAIL  not listed: Lef58EolKeepOut/M2: padnet` |
 
 ## Layout of the repository

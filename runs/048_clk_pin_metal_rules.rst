@@ -59,6 +59,11 @@ final GDS (13 s, 0.5 GB):
    PASS  M4, M5, M6 (no width multiple)
    metal_rules: FAIL. M2.S.2 2; M2.S.4 2; M2.S.6 2; M3.S.2 482
 
+``signoff run signoff/mtu_bank.toml --only drc,lvs`` on the same GDS
+passes both (drc on 42 of the die's 210 windows, 12,027 markers in 14
+rules that stock blocks break and that it does not judge, none of them
+read here; lvs 7 of 7 items): none of these gaps fails sign-off.
+
 The 482 M3 markers lie where a vertical wire passes 21 nm from the
 34 nm end of a 90 by 34 nm M3 pad of the supply grid's via stack from
 the M2 rails to the M5 straps (at (108.255, 70.723) um, for example);
@@ -91,3 +96,7 @@ CI
 
 ``.ci/run`` on a clean clone of 61e3dc9 with an empty HOME passed in
 13 min 10 s at low priority beside the partition's route.
+
+A second rehearsal, on a clean clone of 96ba70b (the commit that these
+figures were recorded with, apart from the record itself), passed in
+11 min 29 s beside the top's slew stage.

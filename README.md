@@ -242,9 +242,9 @@ on both levels, the top's floorplan through its supply grid, and
 `scripts/metal_rules.py` on both levels' databases after their supply
 grids and on its failing case (`check-metal-plan`, `check-metal-fail`). CI calls it as `make -j 4 ci`, so the top's synthesis, which
 reads views of the partition written once its pins and grid are placed, runs
-beside the partition's placement. It took 29 minutes on a clean
-checkout of commit 275eda8, with an empty HOME, at low priority beside a
-build of both levels on the same machine. Mutants are not in CI, because
+beside the partition's placement. It took 11 minutes 29 seconds on a
+clean checkout of commit 96ba70b, with an empty HOME, at low priority
+beside the top's build on the same machine. Mutants are not in CI, because
 their check refuses while `two_stores` fails and a run takes about 30
 minutes.
 

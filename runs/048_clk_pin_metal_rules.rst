@@ -74,6 +74,28 @@ the technology LEF's M2 and M3 values, 18 nm with end-of-line rules
 only for ends under 25 nm, so it does not avoid these. No repair was
 written; they are listed as a miss.
 
+The top was laid out again as well, from the same empty build folder
+(``make -j 2 top-final`` from 1de4108, 5 h 19 min with the partition).
+Its stages follow run 046 within a few picoseconds: global route SS
+setup -80.0 ps (TNS -9.86 ns), swap stage +15.5 ps; the slew stage's
+route needed a second attempt after a pin-access stop, and the final
+database has SS setup +15.4 ps, TT +177.8 ps, FF hold +11.7 ps by the
+flow's own report. ``check-metal-top`` on its final GDS (3 min 50 s,
+5.6 GB):
+
+.. code-block:: text
+
+   FAIL  M2.S.2: 61, worst gap 18 nm, edges 964 and 28 nm, at (612.009, 284.103) um
+   FAIL  M2.S.4: 18, worst gap 8 nm, edges 18 and 18 nm, at (609.795, 295.263) um
+   FAIL  M2.S.6: 18, worst gap 19.75 nm, edges 208 and 28 nm, at (700.677, 305.577) um
+   FAIL  M3.S.2: 3856, worst gap 21 nm, edges 604 and 34 nm, at (603.5325, 302.463) um
+   PASS  M4, M5, M6, M7, M8, M9 (no width multiple; the clk pin is 32 nm)
+
+3,904 of the 3,953 markers are the partition's 488 in each of its
+eight copies; 49 are on the top's own M2 (45 S.2, 2 S.4, 2 S.6). The
+whole ``signoff run`` of this top, its DRC with ``--seed 8`` and the own
+checks on sign-off netlists did not run before the session's end.
+
 Mutant of the replay marker
 ---------------------------
 

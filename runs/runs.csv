@@ -93,3 +93,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 047,2026-12-29,working tree between 82ceadd and ef1f42c (RTL of e8142ab),mtu_top,signoff (whole run with --record),0.0133,0,0.0066,,0,17933,SIGNOFF OPEN; record row written to runs/signoff.csv; 22 checks pass; routing again 0 violations and the same 232 markers; ir 1.71% VSS 1.41% VDD with 549.8 mW counting each partition at 64.77 mW
 048,2026-12-30,1de4108,mtu_top,floorplan (4_pdn),,,,,,,metal_rules.py PASS; on the floorplan of ab7cf3e FAIL M7.W.3 at the 64 nm clk pin (495.504 0.3 um)
 048,2026-12-30,1de4108 (RTL of e8142ab),mtu_bank,final (rebuilt from an empty build folder),0.0306,0,0.0065,,,,timing equal to run 111; metal_rules.py on the final GDS FAIL: M3.S.2 482 (21 nm from supply via pad ends) M2.S.2 2 M2.S.4 2 (8 nm) M2.S.6 2
+048,2026-12-30,1de4108 (RTL of e8142ab),mtu_top,final (flow report; rebuilt from an empty build folder),0.0154,0,0.0117,,,,metal_rules.py on the final GDS FAIL: M3.S.2 3856 M2.S.2 61 M2.S.4 18 M2.S.6 18 (3904 in the partition copies); no width multiple; not signed off

@@ -45,9 +45,12 @@ fault lies at (495.504, 0.600) um, in none of the windows that the whole
 `signoff run` of run 047 gave its DRC deck. The floorplan now draws the
 pin 32 nm wide (commit 1de4108), and `scripts/metal_rules.py`, which
 reads the whole die, finds the 64 nm pin on the floorplan of the earlier
-flow and nothing on the current one (run 048). The top has not yet been
-laid out with the current flow, so no final top of it exists and every
-top figure below is of the layout of run 046.
+flow and nothing on the current one. Run 048 laid both levels out again
+from an empty build folder with the current flow (final top at the
+flow's own SS setup +15.4 ps, FF hold +11.7 ps); its final top GDS has
+no width multiple, but the whole `signoff run` and the own checks on
+the sign-off netlists have not run on it, so the sign-off figures below
+are of the layout of run 046.
 
 ## Targets and results
 
@@ -93,8 +96,8 @@ views are estimates.
 | Top outline | 2:1 | ratio 2.000, 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 046 |
 | Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6, `signoff`'s routing check clean; top on M2-M7 (2.19 m of wire, 1,746,195 vias): `signoff`'s routing check ran to its end with 0 rule violations, no open in 140,304 signal nets and no short; the 182 markers of its 17 um tiles and the 50 of its 21.3 um tiles, none at both, each judged false on the merged metal (`route_markers.py`); the flow's own router ended each of its routes with no marker (`check-router`) | runs 047, 046 |
 | Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038); run 047: 1.71% on VSS and 1.41% on VDD with 549.8 mW, each partition copy at the 64.77 mW of its own run (second whole run; the first, started before the partition's run existed, counted none of it: 0.29% with 31.7 mW) | runs 111, 039, 047 |
-| DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 047 (the deck on 673 of 3,362 windows; 647,304 markers in 19 rules that stock blocks break too, which sign-off does not judge; no open in 140,306 nets, no short), but the GDS of run 046 breaks M7.W.3 at the 64 nm `clk` pin outside those windows, open until the top is laid out with the 32 nm pin of the current floorplan; run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 039, 047, 048 |
-| Width multiples and gaps at short edges | none (ASAP7 rules W.3 of M4 to M7; S.1 to S.6 of M2 and M3; S.1 to S.3 of M8 and M9) | both floorplans after their supply grids clean, the top's of the earlier flow with M7.W.3 at the `clk` pin (`metal_rules.py`, CI); partition final GDS: 488 markers, open: M3.S.2 482 (worst 21 nm from a 34 nm end of a supply via pad to a wire), M2.S.2 2 (18 nm), M2.S.4 2 (8 nm between line ends on one track), M2.S.6 2 (19.75 nm); no width multiple | run 048 |
+| DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 047 (the deck on 673 of 3,362 windows; 647,304 markers in 19 rules that stock blocks break too, which sign-off does not judge; no open in 140,306 nets, no short), but the GDS of run 046 breaks M7.W.3 at the 64 nm `clk` pin outside those windows, open until sign-off judges the top of run 048, whose 32 nm pin breaks no width rule (`metal_rules.py`); run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 039, 047, 048 |
+| Width multiples and gaps at short edges | none (ASAP7 rules W.3 of M4 to M7; S.1 to S.6 of M2 and M3; S.1 to S.3 of M8 and M9) | both floorplans after their supply grids clean, the top's of the earlier flow with M7.W.3 at the `clk` pin (`metal_rules.py`, CI); top final GDS of run 048: 3,953 markers, 3,904 of them in the eight partition copies, open; partition final GDS: 488 markers, open: M3.S.2 482 (worst 21 nm from a 34 nm end of a supply via pad to a wire), M2.S.2 2 (18 nm), M2.S.4 2 (8 nm between line ends on one track), M2.S.6 2 (19.75 nm); no width multiple | run 048 |
 | Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
 | Top cells | 17,000 planned, limit 34,000 | 112,104 in synthesis; 99,544 without buffers and ties as `signoff` counts them, open | run 047 |
 | Coverage | 90% of lines and branches | 99.6% and 99.3% (run without `two_stores`), open | bench, e8142ab (run 046) |
@@ -193,7 +196,9 @@ under keys without a colon for the project's own checks:
 - Gaps at short edges (`check-metal-bank`, `check-metal-top`): the
   partition's final GDS has 488 places where two facing edges of M2 or
   M3 are closer than the ASAP7 design rule manual asks for their
-  lengths (run 048). 482 are on M3, where a wire passes 21 nm from the
+  lengths, and the top's final GDS 3,953, 3,904 of them in the eight
+  partition copies and 49 in the top's own M2 wiring (run 048). In the
+  partition 482 are on M3, where a wire passes 21 nm from the
   34 nm end of a pad of the supply grid's via stack from M2 to M5 (25 nm
   asked); 6 are on M2: two pairs of line ends 8 nm apart on one track,
   two 28 nm ends 18 nm from a long side, and two pairs of corners 19.75
@@ -204,6 +209,9 @@ under keys without a colon for the project's own checks:
   repair is written; it needs either supply-grid pads whose edges are
   all over 36 nm or the manual's values in the router's rules, and both
   levels laid out again.
+- The top of run 048 (current flow, 32 nm `clk` pin) has not had its
+  whole `signoff run`, the DRC draw that reads the pin's window
+  (`--seed 8`) or the own checks on sign-off netlists.
 - The routing markers' judgement is the project's own reading of five
   LEF rules (spacing, end-of-line spacing, end-of-line keep-out, corner
   spacing, minimum width) on merged metal, in their strictest form

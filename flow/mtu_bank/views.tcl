@@ -54,5 +54,27 @@ if {$database eq "final"} {
     estimate_parasitics -placement
 }
 
+# The routed view also gives the mean clock latency of the partition's sinks
+# from its clock pin, midway between early and late, with every register and
+# SRAM clock pin counted, as a flat session of the top counts them. The top's
+# tree balances the partitions' sinks with its own registers on this mean:
+# the Liberty view gives only the earliest and the latest sink.
+if {$database eq "final"} {
+    set sinks {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+        lappend sinks [expr {[lindex [dict values $corners] 0] * 1e12}]
+    }
+    if {![llength $sinks]} {
+        error "views: no clock sink of clk found"
+    }
+    set channel [open $folder/mtu_bank_$view.clock w]
+    puts $channel "# Written by flow/mtu_bank/views.tcl: clock latency of clk from the partition's pin, in ps"
+    puts $channel [format "sinks %d" [llength $sinks]]
+    puts $channel [format "mean %.2f" [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]]
+    puts $channel [format "min %.2f" [tcl::mathfunc::min {*}$sinks]]
+    puts $channel [format "max %.2f" [tcl::mathfunc::max {*}$sinks]]
+    close $channel
+}
+
 write_timing_model -library_name mtu_bank_$view -cell_name mtu_bank $folder/mtu_bank_$view.lib.tmp
 file rename -force $folder/mtu_bank_$view.lib.tmp $folder/mtu_bank_$view.lib

@@ -74,10 +74,53 @@ foreach net [$block getNets] {
 }
 
 # -----------------------------------------------------------------------------
-# Repair
+# Partition balance on the routes
 # -----------------------------------------------------------------------------
 
+# The tree and global-route stages balance the groups on estimated and
+# globally routed wires, and the detailed routes move the partitions' long
+# clock wires and the top's short ones apart: in run 048 the partitions'
+# sinks came 34 ps before the top's registers at SS on the final routes.
+# The top's own session sets the port budgets' reference from the top's
+# registers, and a flat session from every sink of both levels, so that
+# offset moved the flat reference 22 ps earlier (run 047). Delay stages go
+# in front of the root of whichever side arrives early here, by the mean
+# of the top's registers against the mean of the partitions' sinks at SS.
+# Each stage drives only the root's input, so every routed net but the
+# feed keeps its extracted parasitics. A BUFx4 stage adds about 30 ps at SS.
+set stage_delay 30.0
+set insertion [dict get [clock_insertion] slow]
+set bank_offset [expr {[dict get $insertion register_mean] - [dict get $insertion bank_mean]}]
+set count [expr {min(3, int(round(abs($bank_offset) / $stage_delay)))}]
+set roots [expr {$bank_offset > 0 ? {clk_bank_root} : {clk_register_root clk_west_root clk_east_root clk_corner_root}}]
+puts [format "eco balance: registers %.1f ps, partition sinks %.1f ps at SS, %d stages in front of %s" \
+          [dict get $insertion register_mean] [dict get $insertion bank_mean] $count $roots]
+
+# insert_buffer legalizes each new buffer in the router's incremental mode,
+# which stops with a floating-point exception unless the legalizer has run
+# once in the session; the routed placement is legal, so nothing moves.
+detailed_placement
 global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
+set eco_stages 0
+foreach name $roots {
+    set root [get_cells ${name}*]
+    if {[llength $root] != 1} {
+        error "eco balance: [llength $root] cells match $name"
+    }
+    set location [lmap value [[sta::sta_to_db_inst $root] getLocation] {expr {$value / double($dbu)}}]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set input [get_pins [get_full_name $root]/A]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets -of_objects $input] -load_pins $input \
+            -location $location -buffer_name clk_eco_delay_${eco_stages}_ -net_name clk_eco_delay_${eco_stages}_net
+        incr eco_stages
+    }
+}
+puts "eco balance: $eco_stages delay stages"
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
 
 # Slew and capacitance on the extracted wires first
 repair_design

@@ -257,11 +257,13 @@ proc move_off_partitions {} {
 # Clock insertion
 # -----------------------------------------------------------------------------
 
-# Internal clock latency of the partition at one corner, in ps, as its
-# Liberty view gives it: the earliest sink (min), the latest (max), or
-# midway between them (mid), each the mean of rise and fall. The clock
-# pin's group is cut out by string search first, because a regexp over the
-# whole view takes minutes in Tcl.
+# Internal clock latency of the partition at one corner, in ps: the earliest
+# sink (min), the latest (max) or midway between them (mid) as its Liberty
+# view gives them, each the mean of rise and fall; or the mean over all its
+# sinks (mean) and their number (sinks), as the partition's view stage
+# writes them beside the Liberty view. The clock pin's group is cut out by
+# string search first, because a regexp over the whole view takes minutes
+# in Tcl.
 proc bank_internal_latency {corner {kind mid}} {
     if {![info exists ::bank_latency($corner)]} {
         set kit [dict get $::top_corners $corner]
@@ -287,17 +289,36 @@ proc bank_internal_latency {corner {kind mid}} {
             dict set found $side [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
         }
         dict set found mid [expr {([dict get $found min] + [dict get $found max]) / 2.0}]
+        set file "[file rootname $::env(TOP_BANK_LIB_$kit)].clock"
+        if {![file exists $file]} {
+            error "bank_internal_latency: no $file"
+        }
+        set channel [open $file]
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {^(mean|sinks) ([-0-9.eE]+)$} $line -> key value]} {
+                dict set found $key $value
+            }
+        }
+        close $channel
+        foreach key {mean sinks} {
+            if {![dict exists $found $key]} {
+                error "bank_internal_latency: no $key in $file"
+            }
+        }
         set ::bank_latency($corner) $found
     }
     return [dict get $::bank_latency($corner) $kind]
 }
 
 # Arrivals of clk in ps at each loaded corner: every register clock pin of
-# the top, and every partition clock pin plus the partition's internal
-# latency. Both are midway between the early and late arrival, as the port
-# budgets take them, and the partitions' earliest and latest sinks are
-# counted in the extremes. The walk over the register pins is slow, so all
-# corners are read in one pass.
+# the top, and every partition clock pin plus the mean internal latency of
+# the partition's sinks. Both are midway between the early and late arrival,
+# as the port budgets take them, and the partitions' earliest and latest
+# sinks are counted in the extremes. all_mean is the mean over every sink of
+# both levels, as a flat session of the top takes it for the port budgets'
+# reference, and shift its distance from the mean of the top's registers, to
+# which the top's own session sets that reference. The walk over the
+# register pins is slow, so all corners are read in one pass.
 proc clock_insertion {} {
     set registers {}
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
@@ -315,17 +336,23 @@ proc clock_insertion {} {
     set result {}
     dict for {corner times} $registers {
         set pin_times  [dict get $banks $corner]
-        set bank_times [lmap time $pin_times {expr {$time + [bank_internal_latency $corner]}}]
+        set bank_times [lmap time $pin_times {expr {$time + [bank_internal_latency $corner mean]}}]
+        set bank_sinks [bank_internal_latency $corner sinks]
+        set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set all_mean [expr {([tcl::mathop::+ {*}$times] + $bank_sinks * [tcl::mathop::+ {*}$bank_times])
+                            / ([llength $times] + $bank_sinks * [llength $bank_times])}]
         set bank_first [expr {[tcl::mathfunc::min {*}$pin_times] + [bank_internal_latency $corner min]}]
         set bank_last  [expr {[tcl::mathfunc::max {*}$pin_times] + [bank_internal_latency $corner max]}]
         dict set result $corner [dict create \
             register_min  [tcl::mathfunc::min {*}$times] \
             register_max  [tcl::mathfunc::max {*}$times] \
-            register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+            register_mean $register_mean \
             bank_pin_min  [tcl::mathfunc::min {*}$pin_times] \
             bank_pin_max  [tcl::mathfunc::max {*}$pin_times] \
             bank_mean     [expr {[tcl::mathop::+ {*}$bank_times] / [llength $bank_times]}] \
-            bank_internal [bank_internal_latency $corner] \
+            bank_internal [bank_internal_latency $corner mean] \
+            all_mean      $all_mean \
+            shift         [expr {$all_mean - $register_mean}] \
             all_min       [tcl::mathfunc::min {*}$times $bank_first] \
             all_max       [tcl::mathfunc::max {*}$times $bank_last]]
     }
@@ -334,17 +361,18 @@ proc clock_insertion {} {
 
 proc report_clock_insertion {file} {
     set channel [open $file w]
-    set header [format "%-8s %8s %8s %8s %8s %8s %8s %8s %8s %8s" corner reg_min reg_mean reg_max \
-                    pin_min pin_max internal all_min all_max skew]
+    set header [format "%-8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s" corner reg_min reg_mean reg_max \
+                    pin_min pin_max internal all_min all_max skew all_mean shift]
     puts $channel $header
     puts "clock insertion: $header"
     dict for {corner latency} [clock_insertion] {
-        set line [format "%-8s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $corner \
+        set line [format "%-8s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $corner \
                       [dict get $latency register_min] [dict get $latency register_mean] \
                       [dict get $latency register_max] [dict get $latency bank_pin_min] \
                       [dict get $latency bank_pin_max] [dict get $latency bank_internal] \
                       [dict get $latency all_min] [dict get $latency all_max] \
-                      [expr {[dict get $latency all_max] - [dict get $latency all_min]}]]
+                      [expr {[dict get $latency all_max] - [dict get $latency all_min]}] \
+                      [dict get $latency all_mean] [dict get $latency shift]]
         puts $channel $line
         puts "clock insertion: $line"
     }
@@ -374,8 +402,8 @@ proc behind_gate {net} {
 
 # Mean arrival at SS in ps of the registers of each region's tree (the
 # spine's as "registers"), the corner branch's registers, those behind the
-# clock gates, and the partitions' sinks (pin plus internal latency, less
-# the given offset).
+# clock gates, and the partitions' sinks (pin plus the mean internal
+# latency of their sinks, less the given offset).
 proc group_arrivals {{bank_offset 0.0}} {
     set plan [top_plan]
     set west_edge [lindex [dict get $plan column_x] 0]
@@ -397,7 +425,7 @@ proc group_arrivals {{bank_offset 0.0}} {
     }
     foreach pin [get_pins u_bank*/clk] {
         set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        dict lappend sums banks [expr {[dict get $arrival clk slow] * 1e12 + [bank_internal_latency slow] - $bank_offset}]
+        dict lappend sums banks [expr {[dict get $arrival clk slow] * 1e12 + [bank_internal_latency slow mean] - $bank_offset}]
     }
     return [dict map {group times} $sums {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
 }

@@ -215,10 +215,12 @@ clock_tree_synthesis \
 # Constraints with the built tree
 # -----------------------------------------------------------------------------
 
-# Port budgets follow the mean register arrival from here on.
+# Port budgets follow the mean register arrival from here on, against the
+# earlier of the top's and a flat session's mean (port_reference.tcl).
 set ::clock_tree_built 1
-source $root/flow/sdc/mtu_top.func.sdc
 estimate_parasitics -placement
+source $::env(TOP_ROOT)/flow/mtu_top/port_reference.tcl
+read_port_budgets
 
 # -----------------------------------------------------------------------------
 # Edge-strip registers

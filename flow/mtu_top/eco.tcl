@@ -13,6 +13,8 @@
 
 set top_corners {slow SS typical TT fast FF}
 source $::env(TOP_ROOT)/flow/mtu_top/setup.tcl
+# The SDC's port budgets are read once the parasitics are (port_reference.tcl)
+source $::env(TOP_ROOT)/flow/mtu_top/port_reference.tcl
 set ::clock_tree_built 1
 load_stage 10_trim
 file mkdir $out/reports
@@ -77,50 +79,158 @@ foreach net [$block getNets] {
 # Partition balance on the routes
 # -----------------------------------------------------------------------------
 
-# The tree and global-route stages balance the groups on estimated and
-# globally routed wires, and the detailed routes move the partitions' long
-# clock wires and the top's short ones apart: in run 048 the partitions'
-# sinks came 34 ps before the top's registers at SS on the final routes.
-# The top's own session sets the port budgets' reference from the top's
-# registers, and a flat session from every sink of both levels, so that
-# offset moved the flat reference 22 ps earlier (run 047). Delay stages go
-# in front of the root of whichever side arrives early here, by the mean
-# of the top's registers against the mean of the partitions' sinks at SS.
-# Each stage drives only the root's input, so every routed net but the
-# feed keeps its extracted parasitics. A BUFx4 stage adds about 30 ps at SS.
-set stage_delay 30.0
-set insertion [dict get [clock_insertion] slow]
-set bank_offset [expr {[dict get $insertion register_mean] - [dict get $insertion bank_mean]}]
-set count [expr {min(3, int(round(abs($bank_offset) / $stage_delay)))}]
-set roots [expr {$bank_offset > 0 ? {clk_bank_root} : {clk_register_root clk_west_root clk_east_root clk_corner_root}}]
-puts [format "eco balance: registers %.1f ps, partition sinks %.1f ps at SS, %d stages in front of %s" \
-          [dict get $insertion register_mean] [dict get $insertion bank_mean] $count $roots]
+# The top's own session sets the port budgets' reference from the mean of
+# the top's registers, and a flat session of both levels from the mean of
+# every sink, the partitions' 23,616 included. The tree and global-route
+# stages balance the groups on estimated and globally routed wires, and
+# the detailed routes move them apart: on the final routes of run 048 the
+# partitions' sinks came 34 ps before the top's registers at SS, TT and FF
+# alike, which set the flat reference 22 ps earlier than the top's own,
+# and the port paths lost that much of their budget (run 047: -8.7 ps
+# setup at SS, -15.9 ps hold at FF). A threshold-flavour swap of the
+# partition tree's cells adds delay at SS but almost none at FF, so delay
+# stages go in here, before the full route of this stage: in front of the
+# partition tree's root when the partitions' sinks arrive early, in front
+# of each of the top's group roots when they arrive late. One stage is put
+# in first and its delay read at each corner. A stage's delay scales with
+# the corner and the offset did not (run 048), so no count meets every
+# corner: the count, at most four, is the one whose worst offset at any
+# corner is least, an early partition counting twice, since port hold and
+# output setup lose by it and have the smaller margins, while a late one
+# takes from input setup and output hold; and no count may take the skew
+# over 95 ps (100 ps is the limit) at any corner. The trial stage comes
+# out again if no stage is best. Each stage drives only the root's input,
+# so the routed nets below the root keep their extracted parasitics; the
+# feed to the first stage loses its own and is estimated until the route
+# below (run 048's database: the stage read 26.7 ps at SS, the partition
+# pins moved 6.6 ps on that estimate).
+
+# Arrival of a rising clk at a pin at each corner in ps, midway between
+# early and late
+proc pin_arrivals {pin} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise] clk] {
+        dict set arrivals $corner [expr {$time * 1e12}]
+    }
+    return $arrivals
+}
+
+# Worst offset over the corners after count stages, an early partition
+# counting twice; infinite if the skew would pass 95 ps at a corner. Each
+# stage moves the partitions' sinks (early) or the top's registers (late).
+proc balance_cost {insertions delays count early} {
+    set cost 0.0
+    dict for {corner insertion} $insertions {
+        set move [expr {$count * [dict get $delays $corner]}]
+        set offset [expr {[dict get $insertion register_mean] - [dict get $insertion bank_mean]}]
+        set offset [expr {$early ? $offset - $move : $offset + $move}]
+        set cost [expr {max($cost, $offset > 0 ? 2.0 * $offset : -$offset)}]
+        set bank_first [expr {[dict get $insertion bank_pin_min] + [bank_internal_latency $corner min]}]
+        set bank_last  [expr {[dict get $insertion bank_pin_max] + [bank_internal_latency $corner max]}]
+        set register_first [dict get $insertion register_min]
+        set register_last  [dict get $insertion register_max]
+        if {$early} {
+            set bank_first [expr {$bank_first + $move}]
+            set bank_last  [expr {$bank_last + $move}]
+        } else {
+            set register_first [expr {$register_first + $move}]
+            set register_last  [expr {$register_last + $move}]
+        }
+        set skew [expr {max($bank_last, $register_last) - min($bank_first, $register_first)}]
+        if {$count > 0 && $skew > 95.0} {
+            return Inf
+        }
+    }
+    return $cost
+}
+
+# A BUFx4 stage in front of the root's input, at the root; its name
+proc delay_stage {root index} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [lmap value [[sta::sta_to_db_inst [get_cells $root]] getLocation] {expr {$value / double($dbu)}}]
+    set input [get_pins $root/A]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets -of_objects $input] -load_pins $input \
+        -location $location -buffer_name clk_eco_delay_${index}_ -net_name clk_eco_delay_${index}_net
+    set stage [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $root/A]] -filter "direction == output"]]
+    if {[llength $stage] != 1 || ![string match clk_eco_delay_${index}_* [get_full_name $stage]]} {
+        error "eco balance: no delay stage clk_eco_delay_${index}_ in front of $root"
+    }
+    return [get_full_name $stage]
+}
 
 # insert_buffer legalizes each new buffer in the router's incremental mode,
 # which stops with a floating-point exception unless the legalizer has run
 # once in the session; the routed placement is legal, so nothing moves.
 detailed_placement
 global_route -start_incremental
-set dbu [$block getDbUnitsPerMicron]
+
+set balance_aim 3.0
+set insertions [clock_insertion]
+set offsets [dict map {corner insertion} $insertions {
+    expr {[dict get $insertion register_mean] - [dict get $insertion bank_mean]}
+}]
+puts "eco balance: partition sinks before the top's registers by\
+      [dict map {corner offset} $offsets {format %.1f $offset}] ps"
+set early [expr {[tcl::mathfunc::max {*}[dict values $offsets]] > $balance_aim}]
+set late  [expr {[tcl::mathfunc::min {*}[dict values $offsets]] < -$balance_aim}]
 set eco_stages 0
-foreach name $roots {
-    set root [get_cells ${name}*]
-    if {[llength $root] != 1} {
-        error "eco balance: [llength $root] cells match $name"
+if {$early || $late} {
+    set names [expr {$early ? {clk_bank_root} : {clk_register_root clk_west_root clk_east_root clk_corner_root}}]
+    set roots {}
+    foreach name $names {
+        set root [get_cells ${name}*]
+        if {[llength $root] != 1} {
+            error "eco balance: [llength $root] cells match $name"
+        }
+        lappend roots [get_full_name $root]
     }
-    set location [lmap value [[sta::sta_to_db_inst $root] getLocation] {expr {$value / double($dbu)}}]
-    for {set stage 0} {$stage < $count} {incr stage} {
-        set input [get_pins [get_full_name $root]/A]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets -of_objects $input] -load_pins $input \
-            -location $location -buffer_name clk_eco_delay_${eco_stages}_ -net_name clk_eco_delay_${eco_stages}_net
-        incr eco_stages
+    set first_root [lindex $roots 0]
+    set trial [delay_stage $first_root $eco_stages]
+    incr eco_stages
+    set after  [pin_arrivals $first_root/A]
+    set before [pin_arrivals $trial/A]
+    set delays [dict map {corner time} $after {expr {$time - [dict get $before $corner]}}]
+    set count 0
+    for {set candidate 1} {$candidate <= 4} {incr candidate} {
+        if {[balance_cost $insertions $delays $candidate $early] < [balance_cost $insertions $delays $count $early]} {
+            set count $candidate
+        }
+    }
+    puts "eco balance: one stage adds [dict map {corner delay} $delays {format %.1f $delay}] ps;\
+          $count stages in front of $roots"
+    if {$count == 0} {
+        # The trial stage comes out, and the root's input goes back to the feed.
+        set stage  [$block findInst $trial]
+        set feed   [[$stage findITerm A] getNet]
+        set output [[$stage findITerm Y] getNet]
+        set input  [[$block findInst $first_root] findITerm A]
+        $input disconnect
+        $input connect $feed
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $output
+        set eco_stages 0
+    } else {
+        foreach root $roots {
+            for {set stage [expr {$root eq $first_root ? 1 : 0}]} {$stage < $count} {incr stage} {
+                delay_stage $root $eco_stages
+                incr eco_stages
+            }
+        }
     }
 }
 puts "eco balance: $eco_stages delay stages"
+report_clock_insertion $out/reports/10_eco_balance_clock.txt
+
+# Port budgets against both references (port_reference.tcl), as the
+# balance left the clock
+read_port_budgets
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+
+# The router's incremental mode runs from the balance above.
 
 # Slew and capacitance on the extracted wires first
 repair_design

@@ -5,6 +5,8 @@
 
 set top_corners {slow SS typical TT fast FF}
 source $::env(TOP_ROOT)/flow/mtu_top/setup.tcl
+# The SDC's port budgets are read once the parasitics are (port_reference.tcl)
+source $::env(TOP_ROOT)/flow/mtu_top/port_reference.tcl
 set ::clock_tree_built 1
 load_stage 10_slew
 file mkdir $out/reports
@@ -101,6 +103,7 @@ foreach corner [dict keys $top_corners] {
     read_spef -corner $corner $out/final.spef
 }
 
+read_port_budgets
 report_corner_timing $out/reports/final_timing.txt
 report_clock_insertion $out/reports/final_clock.txt
 

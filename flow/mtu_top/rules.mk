@@ -105,6 +105,11 @@ endef
 
 TOP_FUNC_SDC := $(TOP_ROOT)/flow/sdc/mtu_top.func.sdc
 
+# Stages that repair or report timing on the built tree also time the port
+# budgets against a flat session's reference, which reads the partition
+# views' mean clock latency
+TOP_PORT_REF = $(TOP_FLOW)/port_reference.tcl $(foreach corner,ss tt ff,$(TOP_BANK_VIEWS)/mtu_bank_$(corner).clock)
+
 $(eval $(call top_stage,2_floorplan,floorplan.tcl,$(TOP_OUT)/1_synth.v $(TOP_BANK_LEF) $(TOP_FUNC_SDC)))
 $(eval $(call top_stage,3_macros,macros.tcl,$(TOP_OUT)/2_floorplan.odb))
 $(eval $(call top_stage,4_pdn,pdn.tcl,$(TOP_OUT)/3_macros.odb))
@@ -139,14 +144,14 @@ top-image-run:
 # Clock tree, routing and layout
 # -----------------------------------------------------------------------------
 
-$(eval $(call top_stage,8_cts,cts.tcl,$(TOP_OUT)/7_place.odb $(TOP_FUNC_SDC) $(TOP_BANK_LIB_SS) $(TOP_BANK_LIB_FF)))
+$(eval $(call top_stage,8_cts,cts.tcl,$(TOP_OUT)/7_place.odb $(TOP_FUNC_SDC) $(TOP_BANK_LIB_SS) $(TOP_BANK_LIB_FF) $(TOP_PORT_REF)))
 $(eval $(call top_stage,9_grt,global_route.tcl,$(TOP_OUT)/8_cts.odb))
 $(eval $(call top_stage,10_drt,detail_route.tcl,$(TOP_OUT)/9_grt.odb))
 # The flavour swaps are chosen in one session and applied to the router's
 # database in another, which keeps every wire (trim.tcl).
 .PHONY: top-10_trim top-10_trim-run
 top-10_trim:
-	$(call top_when_changed,$(TOP_FLOW)/trim.tcl $(TOP_FLOW)/trim_apply.tcl $(TOP_FLOW)/setup.tcl $(TOP_OUT)/10_drt.odb $(TOP_BANK_LIB_SS) $(TOP_BANK_LIB_TT) $(TOP_BANK_LIB_FF),$(TOP_OUT)/10_trim.stamp)
+	$(call top_when_changed,$(TOP_FLOW)/trim.tcl $(TOP_FLOW)/trim_apply.tcl $(TOP_FLOW)/setup.tcl $(TOP_PORT_REF) $(TOP_OUT)/10_drt.odb $(TOP_BANK_LIB_SS) $(TOP_BANK_LIB_TT) $(TOP_BANK_LIB_FF),$(TOP_OUT)/10_trim.stamp)
 
 top-10_trim-run:
 	$(TOP_OPENROAD) $(TOP_FLOW)/trim.tcl > $(TOP_OUT)/logs/10_trim.log 2>&1
@@ -154,7 +159,7 @@ top-10_trim-run:
 
 # Repair with new cells on the routed database, and its detailed route,
 # which eco_route.sh starts again in a new session after each DRT-1231.
-$(eval $(call top_stage_extracted,10_eco,eco.tcl,10_trim,$(TOP_BANK_LIB_SS) $(TOP_BANK_LIB_TT) $(TOP_BANK_LIB_FF)))
+$(eval $(call top_stage_extracted,10_eco,eco.tcl,10_trim,$(TOP_BANK_LIB_SS) $(TOP_BANK_LIB_TT) $(TOP_BANK_LIB_FF) $(TOP_PORT_REF)))
 
 .PHONY: top-10_eco_route top-10_eco_route-run
 top-10_eco_route:
@@ -168,7 +173,7 @@ top-10_eco_route-run:
 # session and applied to the router's database in another (swap.tcl).
 .PHONY: top-10_swap top-10_swap-run
 top-10_swap:
-	$(call top_when_changed,$(TOP_FLOW)/swap.tcl $(TOP_FLOW)/swap_apply.tcl $(TOP_FLOW)/setup.tcl $(TOP_OUT)/10_eco.odb $(TOP_BANK_LIB_SS) $(TOP_BANK_LIB_TT) $(TOP_BANK_LIB_FF),$(TOP_OUT)/10_swap.stamp)
+	$(call top_when_changed,$(TOP_FLOW)/swap.tcl $(TOP_FLOW)/swap_apply.tcl $(TOP_FLOW)/setup.tcl $(TOP_PORT_REF) $(TOP_OUT)/10_eco.odb $(TOP_BANK_LIB_SS) $(TOP_BANK_LIB_TT) $(TOP_BANK_LIB_FF),$(TOP_OUT)/10_swap.stamp)
 
 top-10_swap-run:
 	$(TOP_OPENROAD) $(TOP_FLOW)/swap.tcl > $(TOP_OUT)/logs/10_swap.log 2>&1
@@ -191,7 +196,7 @@ top-10_slew_route-run:
 top-10_drt top-10_eco_route top-10_slew_route: TOP_STAMP_EXTRA = passes=$(TOP_DRT_ITERATIONS) threads=$(TOP_DRT_THREADS)
 top-10_drt-run top-10_eco_route-run top-10_slew_route-run: TOP_THREADS = $(TOP_DRT_THREADS)
 
-$(eval $(call top_stage,11_final,final.tcl,$(TOP_OUT)/10_slew.odb $(TOP_BANK_LIB_TT)))
+$(eval $(call top_stage,11_final,final.tcl,$(TOP_OUT)/10_slew.odb $(TOP_BANK_LIB_TT) $(TOP_PORT_REF)))
 
 .PHONY: top-cts top-route top-final top-gds top-gds-run top-final-image top-final-image-run
 

@@ -13,6 +13,8 @@
 
 set top_corners {slow SS typical TT fast FF}
 source $::env(TOP_ROOT)/flow/mtu_top/setup.tcl
+# The SDC's port budgets are read once the parasitics are (port_reference.tcl)
+source $::env(TOP_ROOT)/flow/mtu_top/port_reference.tcl
 set ::clock_tree_built 1
 load_stage 10_eco
 file mkdir $out/reports
@@ -44,6 +46,7 @@ foreach corner [dict keys $top_corners] {
     read_spef -corner $corner $out/10_swap.spef
 }
 file delete $out/10_swap.spef
+read_port_budgets
 
 array set before_master {}
 foreach inst [$block getInsts] {

@@ -17,6 +17,8 @@
 
 set top_corners {slow SS typical TT fast FF}
 source $::env(TOP_ROOT)/flow/mtu_top/setup.tcl
+# The SDC's port budgets are read once the parasitics are (port_reference.tcl)
+source $::env(TOP_ROOT)/flow/mtu_top/port_reference.tcl
 set ::clock_tree_built 1
 load_stage 10_drt
 file mkdir $out/reports
@@ -36,6 +38,7 @@ foreach corner [dict keys $top_corners] {
     read_spef -corner $corner $out/10_trim.spef
 }
 file delete $out/10_trim.spef
+read_port_budgets
 
 array set before_master {}
 foreach inst [$block getInsts] {

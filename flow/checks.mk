@@ -169,7 +169,7 @@ define expect_failure
 @status=0; $(2) > $(FAIL_OUT)/$(1).log 2>&1 || status=$$?; \
 if [ $$status -eq 0 ]; then \
     echo "FAIL  $(1): the check passed a bad input"; exit 1; fi; \
-for line in '$(3)' $(if $(4),'$(4)'); do \
+for line in '$(3)' $(if $(4),'$(4)') $(if $(5),'$(5)'); do \
     if ! grep -q -e "$$line" $(FAIL_OUT)/$(1).log; then \
         echo "FAIL  $(1): exit $$status without '$$line'"; \
         tail -5 $(FAIL_OUT)/$(1).log; exit 1; fi; \
@@ -213,15 +213,18 @@ FAIL_ROUTER := $(ROUTER_MARKERS) $(CASES)/router_capped.log $(CASES)/router_capp
 
 # A 64 nm M7 pin beside a 32 nm one, 48 nm of M4 and 64 nm of M6, a line end
 # 20 nm from a long M2 side (and one at 26 nm, kept), tips of M2 28 nm
-# apart, M3 squares of 30 nm 26 nm apart, M2 corners 14 nm apart, an M8 end
-# 42 nm from a strap; M5 of 72 nm, M7 of 544 nm and two M2 wires of two nets
-# that meet end to end (one polygon once merged) are kept
+# apart, an M2 tip 20 nm from the end of a standard cell's M2 pin (and one
+# at 31 nm, kept), M3 squares of 30 nm 26 nm apart, M2 corners 14 nm apart,
+# an M8 end 42 nm from a strap; M5 of 72 nm, M7 of 544 nm, two M2 wires of
+# two nets that meet end to end and two M2 pads 8 nm apart on one cell pin
+# (one polygon each once merged) are kept
 FAIL_METAL = $(METAL_RULES) $(CASES)/metal_rules/bad.def --top metal_bad --lyt $(PLATFORM_LYT) \
-             --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --json $(FAIL_OUT)/metal_rules.json
+             --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+             --json $(FAIL_OUT)/metal_rules.json
 
 .PHONY: check-metal-fail
 check-metal-fail: bank-platform
-	$(call expect_failure,metal-rules,$(FAIL_METAL),^metal_rules: FAIL. M2.S.2 1; M2.S.4 1; M2.S.6 1; M3.S.3 1; M4.W.3 1; M6.W.3 1; M7.W.3 1; M8.S.2 1 ,^FAIL  M7.W.3: 1. worst width 64 nm. at .1.016. 0.3. um)
+	$(call expect_failure,metal-rules,$(FAIL_METAL),^metal_rules: FAIL. M2.S.2 1; M2.S.4 2; M2.S.6 1; M3.S.3 1; M4.W.3 1; M6.W.3 1; M7.W.3 1; M8.S.2 1 ,^FAIL  M7.W.3: 1. worst width 64 nm. at .1.016. 0.3. um,^FAIL  M2.S.4: 2. worst gap 20 nm. edges 18 and 18 nm. at .16.446. 16.117. um)
 
 check-own-fail: check-sim-fail check-metal-fail
 	$(call expect_failure,flat,$(FAIL_FLAT),^FAIL  SS hold WNS -,^FAIL  TT insertion .* at capture/CLK)

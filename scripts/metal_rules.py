@@ -19,9 +19,14 @@
 #   more).
 #
 # Each edge's length is that of the edge of the merged metal, not of the
-# part that faces the other edge. Metal of the kit's cells (standard cells,
-# SRAM abstracts) is left out, since the kit draws it; the rest of the
-# hierarchy is read flat.
+# part that faces the other edge. The gaps are measured on all the metal of
+# a layer, the standard cells' included, since a pad or wire that the
+# router puts on a cell's pin is one polygon with it; a gap counts only if
+# one of its two edges touches the design's own metal, so gaps between the
+# kit's own shapes, which the kit draws, are left out. Width multiples are
+# measured on the design's metal alone. The SRAM cells are abstracts and
+# have no metal of their own. The hierarchy is read flat; a DEF's kit
+# cells take the metal of their LEF pins and obstructions.
 #
 # Not measured here: M1, which is the cells' own drawing; W.4 of M4 to M7;
 # the adjacent-track line-end rules S.3 to S.5 of M4 to M7; S.4 to S.8 of M8
@@ -85,6 +90,9 @@ GAP_LAYERS = {"M2": GAP_RULES_M123, "M3": GAP_RULES_M123, "M8": GAP_RULES_M89, "
 CORNER_LAYERS = {"M2": CORNER_M123, "M3": CORNER_M123}
 
 KIT_CELLS = r"(_ASAP7_75t_(R|L|SL)$|^fakeram)"
+# Kit cells whose drawn metal is real: the standard cells. The SRAM cells
+# are abstracts with no layout in the kit.
+KIT_METAL = r"_ASAP7_75t_(R|L|SL)$"
 PLACES = 20
 
 
@@ -95,6 +103,8 @@ def parse_args():
     parser.add_argument("--lyt", help="KLayout technology file of the platform, for a DEF")
     parser.add_argument("--top", help="top cell (default: the layout's only top cell)")
     parser.add_argument("--kit-cells", default=KIT_CELLS, help="regular expression of the kit's cell names")
+    parser.add_argument("--kit-metal", default=KIT_METAL,
+                        help="regular expression of the kit cells whose metal joins the design's")
     parser.add_argument("--need", default="", help="comma-separated layers that must hold metal")
     parser.add_argument("--json", required=True)
     return parser.parse_args()
@@ -116,6 +126,11 @@ def read_layout(args):
         options = technology.load_layout_options
         options.lefdef_config.lef_files = [str(Path(lef).resolve()) for lef in args.lef]
         options.lefdef_config.read_lef_with_def = False
+        # A DEF carries no cell layout, so the kit cells' metal is that of
+        # their LEF pins and obstructions
+        options.lefdef_config.macro_resolution_mode = 1
+        options.lefdef_config.produce_lef_pins = True
+        options.lefdef_config.produce_obstructions = True
         layout.read(str(path), options)
     else:
         layout.read(str(path))
@@ -131,15 +146,20 @@ def read_layout(args):
     return layout, top
 
 
-def metal(layout, top, name, kit):
-    """Merged metal of one layer, drawing and pins, kit cells left out."""
+def metal(layout, top, name, kit, of_kit=False):
+    """Merged metal of one layer, drawing and pins: the design's, kit cells
+    left out, or with of_kit that of the kit cells alone."""
     region = db.Region()
     for datatype in (DRAWN, PIN):
         index = layout.find_layer(METAL[name], datatype)
         if index is None:
             continue
         shapes = layout.begin_shapes(top, index)
-        shapes.unselect_cells(kit)
+        if of_kit:
+            shapes.unselect_all_cells()
+            shapes.select_cells(kit)
+        else:
+            shapes.unselect_cells(kit)
         region.insert(shapes)
     # The flow's GDS and DEF carry each net's name as a property, and a
     # region merges only shapes of equal properties: drop them, so that
@@ -182,12 +202,26 @@ def edge_pairs(region, distance, metrics):
     return region.space_check(distance, whole_edges=True, metrics=metrics)
 
 
-def gaps(region, name, dbu):
-    """Facing edges closer than their rule, by rule."""
+def _key(edge):
+    return tuple(sorted([(edge.p1.x, edge.p1.y), (edge.p2.x, edge.p2.y)]))
+
+
+def gaps(region, name, dbu, design=None):
+    """Facing edges closer than their rule, by rule. With design, region is
+    all metal of the layer, kit cells' included, and a pair counts only if
+    one of its edges touches the design's own metal."""
     rules = GAP_LAYERS[name]
     reach = round(max(space for _, space, _ in rules) / (dbu * 1000))
+    if design is None:
+        ours = None
+    else:
+        ours = {_key(edge) for edge in region.edges().interacting(design).each()}
+    def counts(pair):
+        return ours is None or _key(pair.first) in ours or _key(pair.second) in ours
     found = {}
     for pair in edge_pairs(region, reach, db.Metrics.Projection).each():
+        if not counts(pair):
+            continue
         first, second = pair.first, pair.second
         lengths = (nm(first.length(), dbu), nm(second.length(), dbu))
         gap = nm(pair.distance(), dbu)
@@ -198,6 +232,8 @@ def gaps(region, name, dbu):
         rule, space = CORNER_LAYERS[name]
         corner = round(space / (dbu * 1000))
         for pair in edge_pairs(region, corner, db.Metrics.Euclidian).each():
+            if not counts(pair):
+                continue
             first, second = pair.first, pair.second
             if _overlap(first, second):
                 continue
@@ -226,6 +262,8 @@ def main():
     dbu = layout.dbu
     kit = re.compile(args.kit_cells)
     kit_names = [cell.cell_index() for cell in layout.each_cell() if kit.search(cell.name)]
+    joins = re.compile(args.kit_metal)
+    metal_names = [cell.cell_index() for cell in layout.each_cell() if joins.search(cell.name)]
     need = [name for name in args.need.split(",") if name]
 
     result = {"layout": str(Path(args.layout).resolve()), "top": top.name, "kit_cells_left_out": len(kit_names),
@@ -245,7 +283,11 @@ def main():
             if multiples:
                 found["W.3"] = [(width, None, place) for width, place in multiples]
         if name in GAP_LAYERS:
-            found.update(gaps(region, name, dbu))
+            # The kit's metal joins the design's where the two meet, as a
+            # router's pad on a cell's pin does; only gaps at an edge of the
+            # design's own metal count
+            kit_metal = metal(layout, top, name, metal_names, of_kit=True)
+            found.update(gaps((region + kit_metal).merged(), name, dbu, design=region))
         for rule in sorted(found):
             # One marker per place: a corner gap is found once for each of
             # the two pairs of edges that meet there

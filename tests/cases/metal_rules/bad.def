@@ -10,7 +10,10 @@ PINS 2 ;
 - clk_thin + NET clk_thin + DIRECTION INPUT + USE SIGNAL
   + PORT + LAYER M7 ( -16 0 ) ( 16 600 ) + FIXED ( 3016 0 ) N ;
 END PINS
-SPECIALNETS 14 ;
+COMPONENTS 1 ;
+- kit_flop SDFHx1_ASAP7_75t_R + PLACED ( 16000 16000 ) N ;
+END COMPONENTS
+SPECIALNETS 17 ;
 - m2_tip_to_side
   + RECT M2 ( 0 10000 ) ( 2020 10018 )
   + RECT M2 ( 2040 9900 ) ( 2100 10100 ) + USE SIGNAL ;
@@ -44,5 +47,12 @@ SPECIALNETS 14 ;
   + RECT M2 ( 9100 9000 ) ( 9200 9018 ) + USE SIGNAL ;
 - m7_wide_kept
   + RECT M7 ( 15000 3000 ) ( 15544 9000 ) + USE SIGNAL ;
+- m2_pads_on_kit_pin_kept
+  + RECT M2 ( 16300 16108 ) ( 16328 16126 )
+  + RECT M2 ( 16336 16108 ) ( 16364 16126 ) + USE SIGNAL ;
+- m2_tip_to_kit_pin
+  + RECT M2 ( 16456 16108 ) ( 17000 16126 ) + USE SIGNAL ;
+- m2_tip_to_kit_pin_kept
+  + RECT M2 ( 15000 16108 ) ( 16253 16126 ) + USE SIGNAL ;
 END SPECIALNETS
 END DESIGN

@@ -87,9 +87,10 @@ foreach net [$block getNets] {
 # partitions' sinks came 34 ps before the top's registers at SS, TT and FF
 # alike, which set the flat reference 22 ps earlier than the top's own,
 # and the port paths lost that much of their budget (run 047: -8.7 ps
-# setup at SS, -15.9 ps hold at FF). A threshold-flavour swap of the
-# partition tree's cells adds delay at SS but almost none at FF, so delay
-# stages go in here, before the full route of this stage: in front of the
+# setup at SS, -15.9 ps hold at FF). Threshold-flavour swaps of the
+# partition tree's cells add three times as much delay at SS as at FF (109
+# and 38 ps for all 36 on run 048's database), a BUFx4 stage 1.8 times, so
+# delay stages go in here, before the full route of this stage: in front of the
 # partition tree's root when the partitions' sinks arrive early, in front
 # of each of the top's group roots when they arrive late. One stage is put
 # in first and its delay read at each corner. A stage's delay scales with

@@ -124,10 +124,10 @@ route-markers-table:
 # Width multiples and gaps at short edges, whole die
 # -----------------------------------------------------------------------------
 
-# Sign-off's DRC reads only some windows of a large die, and its deck does
-# not measure gaps that face a short edge on M2, M3, M8 and M9. This check
-# reads all the design's metal of each final GDS (scripts/metal_rules.py
-# says what it measures and what it leaves out).
+# Sign-off's DRC reads only some windows of a large die, and its deck's
+# filters drop the errors of the M2, M3, M8 and M9 rules that depend on the
+# lengths of the facing edges. This check reads all the metal of each final
+# GDS (scripts/metal_rules.py says what it measures and what it leaves out).
 METAL_RULES = $${PYTHON_EXE:-python3} $(ROOT)/scripts/metal_rules.py
 PLATFORM_LYT = $(ROOT)/build/platform/asap7/KLayout/asap7.lyt
 METAL_LEFS   = --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \

@@ -94,3 +94,7 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 048,2026-12-30,1de4108,mtu_top,floorplan (4_pdn),,,,,,,metal_rules.py PASS; on the floorplan of ab7cf3e FAIL M7.W.3 at the 64 nm clk pin (495.504 0.3 um)
 048,2026-12-30,1de4108 (RTL of e8142ab),mtu_bank,final (rebuilt from an empty build folder),0.0306,0,0.0065,,,,timing equal to run 111; metal_rules.py on the final GDS FAIL: M3.S.2 482 (21 nm from supply via pad ends) M2.S.2 2 M2.S.4 2 (8 nm) M2.S.6 2
 048,2026-12-30,1de4108 (RTL of e8142ab),mtu_top,final (flow report; rebuilt from an empty build folder),0.0154,0,0.0117,,,,metal_rules.py on the final GDS FAIL: M3.S.2 3856 M2.S.2 61 M2.S.4 18 M2.S.6 18 (3904 in the partition copies); no width multiple; not signed off
+049,2026-12-31,6d68d06 (RTL of e8142ab),mtu_bank,final (whole signoff run),0.0307,0,0.0060,,0,,router line-end rules on M2 and M3; metal_rules.py of fdea1d3 PASS on the final GDS (script of 743faea: 8 on standard-cell M2 pins; run 048: 488); SIGNOFF OPEN with only the two_stores items open
+049,2026-12-31,7fc5fa2 (RTL of e8142ab),mtu_top,route (global),-0.1003,-11.602,-0.016,1,,,port budgets against both means from the tree on; partition sinks on their mean latency; shift -2.1 ps SS on the global routes (run 048: -80.0 ps TNS -9.86 ns)
+049,2026-12-31,7fc5fa2 (RTL of e8142ab),mtu_top,detailed route and trim,0.0001,0,-0.0169,,0,,eight router passes to 0 markers in 84 min at 12 threads; metal_rules.py PASS on the top's own metal (DEF of the trimmed database); partition sinks 11.6 ps before the mean of all at SS
+049,2026-12-31,7fc5fa2 (RTL of e8142ab),mtu_top,repair (before its route),-0.0037,,0.0150,,,,partition sinks 17.5 ps early at SS 18.0 ps at FF; 1 BUFx4 stage (26.5 ps SS 15.0 ps FF) in front of the partition root; estimate of the session; route not finished at the landing

@@ -315,7 +315,7 @@ The checks are listed in the following table.
 | Scan shift | A walking one and a random word through every chain of each level in Icarus, with data inputs left unknown | Each chain shifts exactly its length | `scan_shift.py` |
 | Reset | Four-state simulation of the top with eight partition copies, started from an unknown state with both resets held for 8 clk cycles | No control output unknown from cycle 8 | `reset_xcheck.py` |
 | Drop-analysis feed points | The [power] sources of the top's sign-off configuration against the bumps that the grid stage draws | Every bump fed at its three points, nothing else | `power_sources.py` |
-| Width multiples and gaps at short edges | All metal that the design draws in each level's final GDS, whole die, the kit's cells left out: width across the routing direction on M4 to M7, and the gap between facing edges on M2, M3, M8 and M9 by the full lengths of both edges, corner to corner on M2 and M3. M1 (the cells' own drawing), W.4 of M4 to M7, their adjacent-track line-end rules and S.4 to S.8 of M8 and M9 are not measured. In CI, the same on the DEF of each level's database after its supply grid (`check-metal-plan`) | ASAP7 design rule manual, sections 3.12, 3.14, 3.16 and 3.18: no width that is an even multiple of the minimum width (24 nm on M4 and M5, 32 nm on M6 and M7) up to the maximum; M2 and M3: 18 nm between edges over 36 nm, 25 nm from an edge of 36 nm or less to one over 36 nm, 27 nm between edges of 24 to 36 nm, 31 nm where either is under 24 nm and neither over 36 nm, 20 nm corner to corner; M8 and M9: 40, 43 and 46 nm by edges of 80 nm or more | `metal_rules.py` |
+| Width multiples and gaps at short edges | All metal that the design draws in each level's final GDS, whole die: width across the routing direction on M4 to M7, on the design's metal; the gap between facing edges on M2, M3, M8 and M9 by the full lengths of both merged edges, corner to corner on M2 and M3, on the design's metal merged with the standard cells' metal, counted where one of the two edges touches the design's metal (gaps between the kit's own shapes are left out; the SRAM abstracts have no metal). M1 (the cells' own drawing), W.4 of M4 to M7, their adjacent-track line-end rules and S.4 to S.8 of M8 and M9 are not measured. In CI, the same on the DEF of each level's database after its supply grid (`check-metal-plan`) | ASAP7 design rule manual, sections 3.12, 3.14, 3.16 and 3.18: no width that is an even multiple of the minimum width (24 nm on M4 and M5, 32 nm on M6 and M7) up to the maximum; M2 and M3: 18 nm between edges over 36 nm, 25 nm from an edge of 36 nm or less to one over 36 nm, 27 nm between edges of 24 to 36 nm, 31 nm where either is under 24 nm and neither over 36 nm, 20 nm corner to corner; M8 and M9: 40, 43 and 46 nm by edges of 80 nm or more | `metal_rules.py` |
 | Router markers (the flow's own router's count; not an independent check of the rules) | The last pass of the slew stage's detailed route in its log, and the router's DRC report | No marker, every line read | `router_markers.py` |
 | Routing markers by place | Every marker that the checker of `signoff`'s routing check of the top found at any of its tile sizes (routing/tile*.rpt) and every one that the check kept (routing/violations.txt), read with the check's own copy of the wires (routing/nets.def), against signoff/mtu_top.route_markers.txt. A marker listed as false is judged again on the merged metal of its sources: for one net, its box lies on one merged polygon that is at least the minimum width and has no gap under the minimum spacing within 100 nm; for two sources (nets with their cell pins, or a cell's own shapes), the LEF's spacing, end-of-line spacing, end-of-line keep-out and corner spacing hold between their merged metal within 100 nm, each in its strictest form (PARALLELEDGE not required, ENDTOEND in front of every end). Only those rules and one-net minimum width are judged | Every marker listed; every false one judged false again; every miss with its cause | `route_markers.py` |
 
@@ -339,7 +339,7 @@ the expected line. The cases are listed in the following table.
 | Reset | `reset_unreset_top.v`, a valid flop without reset | `FAIL viol_valid: never known` |
 | Feed points | `moved_bump.txt`, two bumps that the configuration does not list | `power_sources: FAIL` |
 | Router markers | `router_capped.log` and `router_capped.rpt`, a route capped after pass 3 with two markers | `router_markers: FAIL, 2 violations after pass 3` |
-| Width multiples and gaps at short edges | `metal_rules/bad.def`: a 64 nm M7 pin beside a 32 nm one, 48 nm of M4, 64 nm of M6, an M2 line end 20 nm from a long side, M2 tips 28 nm apart, 30 nm M3 squares 26 nm apart, M2 corners 14 nm apart, an M8 end 42 nm from a strap; an M2 end 26 nm from a side, two M2 wires of two nets meeting end to end, 72 nm of M5 and a 544 nm M7 strap are kept | `metal_rules: FAIL. M2.S.2 1; M2.S.4 1; M2.S.6 1; M3.S.3 1; M4.W.3 1; M6.W.3 1; M7.W.3 1; M8.S.2 1` and `FAIL  M7.W.3: 1, worst width 64 nm, at (1.016, 0.3) um` |
+| Width multiples and gaps at short edges | `metal_rules/bad.def`: a 64 nm M7 pin beside a 32 nm one, 48 nm of M4, 64 nm of M6, an M2 line end 20 nm from a long side, M2 tips 28 nm apart, 30 nm M3 squares 26 nm apart, M2 corners 14 nm apart, an M8 end 42 nm from a strap, an M2 tip 20 nm from the end of an M2 pin of a standard cell (`SDFHx1`); an M2 end 26 nm from a side, two M2 wires of two nets meeting end to end, 72 nm of M5, a 544 nm M7 strap, an M2 tip 31 nm from the same pin's other end and two pads 8 nm apart on that pin are kept | `metal_rules: FAIL. M2.S.2 1; M2.S.4 2; M2.S.6 1; M3.S.3 1; M4.W.3 1; M6.W.3 1; M7.W.3 1; M8.S.2 1`, `FAIL  M7.W.3: 1, worst width 64 nm, at (1.016, 0.3) um` and `FAIL  M2.S.4: 2, worst gap 20 nm, edges 18 and 18 nm, at (16.446, 16.117) um` |
 | Routing markers by place | `route_markers/`: a 10 nm gap inside one net, two line ends 12 and 10 nm apart diagonally, two ends 20 nm apart on one track, two wires 12 nm apart and a lone 9 nm patch, each listed as false, and one marker left out of the table | `route_markers: FAIL, 6 markers: 0 listed false and judged false` and `FAIL  not listed: Lef58EolKeepOut/M2: padnet` |
 
 ## Layout of the repository

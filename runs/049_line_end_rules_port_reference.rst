@@ -171,11 +171,11 @@ the second part before their reports.
 Not run
 -------
 
-The session ended while the top's repair stage was in its detailed
-route, and the build folder did not outlast it. The swap, slew and final
+The run ended while the top's repair stage was in its detailed
+route, and the build folder was lost. The swap, slew and final
 stages, the final GDS, the top's whole ``signoff run``, its DRC draw
 with ``--seed 8``, ``check-metal-top``, ``check-flat`` and the other own
-checks have not run on this layout. Run 050 lays out both levels again
+checks have not run on this layout. Run 052 lays out both levels again
 from 07d626f, whose flow differs from the one above only in comments and
 in ``metal_rules.py``.
 

@@ -98,3 +98,7 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 049,2026-12-31,7fc5fa2 (RTL of e8142ab),mtu_top,route (global),-0.1003,-11.602,-0.016,1,,,port budgets against both means from the tree on; partition sinks on their mean latency; shift -2.1 ps SS on the global routes (run 048: -80.0 ps TNS -9.86 ns)
 049,2026-12-31,7fc5fa2 (RTL of e8142ab),mtu_top,detailed route and trim,0.0001,0,-0.0169,,0,,eight router passes to 0 markers in 84 min at 12 threads; metal_rules.py PASS on the top's own metal (DEF of the trimmed database); partition sinks 11.6 ps before the mean of all at SS
 049,2026-12-31,7fc5fa2 (RTL of e8142ab),mtu_top,repair (before its route),-0.0037,,0.0150,,,,partition sinks 17.5 ps early at SS 18.0 ps at FF; 1 BUFx4 stage (26.5 ps SS 15.0 ps FF) in front of the partition root; estimate of the session; route not finished at the landing
+052,2027-01-01,07d626f (RTL of e8142ab),mtu_bank,final (whole signoff run),0.0307,0,0.0060,,0,,rebuilt from an empty build folder with the flow of 07d626f: same figures as run 049; metal_rules.py PASS on the final GDS; SIGNOFF OPEN with only the two_stores items open
+052,2027-01-01,07d626f (RTL of e8142ab),mtu_top,detailed route and trim,0.0001,0,-0.0169,,0,,same figures as run 049 at every stage to the trim; router 8 passes to 0 markers in 1 h 13 min at 12 threads
+052,2027-01-01,07d626f (RTL of e8142ab),mtu_top,swap (after the repair stage's route),0.0150,0,0.0120,,0,,1 BUFx4 stage in front of the partition root; flat mean 3.6 ps after the top registers' at SS 2.7 ps before at FF; port budgets 3.6 ps tighter; skew 80.9 ps SS
+052,2027-01-01,07d626f (RTL of e8142ab),mtu_top,final (flow report),0.0110,0,0.0121,,0,,metal_rules.py PASS on the final GDS with the eight partition copies (run 048: 3953 markers); insertion at most 545.4 ps skew 85.3 ps SS; port budgets 4.6 ps tighter; 4 slew pins by the flow; whole signoff run not run

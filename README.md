@@ -10,53 +10,61 @@ over one AXI4 manager. It is built in ASAP7 at 800 MHz as the top level
 `mtu_top` with eight hardened copies of the partition `mtu_bank`, each holding
 twelve SRAM macros (96 in all).
 
-![Routed top mtu_top, run 046](doc/img/mtu_top_route.png)
+![Routed top mtu_top, run 052](doc/img/mtu_top_route.png)
 
-The picture shows the final top of run 046 (RTL of e8142ab, after the slew stage) by unit, with its clock wires
+The picture shows the final top of run 052 (RTL of e8142ab, flow of 07d626f, not signed off) by unit, with its clock wires
 (white) and its M7 wires (blue): the eight partitions in two rows facing the
 119.88 um spine, the west column with intake, translation, bundle queue,
 policy and store queue, and the AXI manager in the east column. The placed
 top of run 046 is in
-[doc/img/mtu_top_place.png](doc/img/mtu_top_place.png), the routed
-partition of run 110 in [doc/img/mtu_bank_route.png](doc/img/mtu_bank_route.png).
+[doc/img/mtu_top_place.png](doc/img/mtu_top_place.png), the final
+partition of run 052 (its GDS) in [doc/img/mtu_bank_route.png](doc/img/mtu_bank_route.png).
 
-**The design is not signed off.** The top's RTL changed at e8142ab,
-which mends two faults found by new bench cases: more than four failed
-write-backs while `viol_ready` was low lost their bus records, and
-`trace_ready` could still take a bundle at the first clk edge after
-`rst_n` fell. The partition's RTL is unchanged. Both levels were laid
-out again from an empty build folder (run 046, flow of 27e7bda, built
-at 6ad906f). The top's whole `signoff run` on that final database (run
-047, from a checkout of 82ceadd) ends SIGNOFF FAIL: 22 checks pass,
-routing, drc, lvs, slack and ir among them; `record` fails because
-runs/signoff.csv had no row of the top yet, and a second whole run with
-`--record` on the same database wrote that row and ends SIGNOFF OPEN; size, electrical (3 slew
-pins), levels and the items that `two_stores` holds open are open. The
-routing check ran to its end with no rule violation, and each of the
-232 markers that its two tile sizes found alone was judged against the
-drawn metal and listed as false in signoff/mtu_top.route_markers.txt.
-The own checks pass on the sign-off netlists and SPEFs except flat
-timing, which misses port budgets by 8.7 ps (setup) and 15.9 ps (hold)
-when the mean clock arrival that sets them is read flat.
+**The design is not signed off.** The last layout that sign-off judged
+is run 046's (RTL of e8142ab, flow of 27e7bda, built at 6ad906f). Its
+whole `signoff run` (run 047, from a checkout of 82ceadd) ends SIGNOFF
+OPEN for the partition, on the items that `two_stores` holds open, and
+for the top, on size, electrical (3 slew pins), levels and those items;
+the top's first whole run failed `record` until a second one with
+`--record` wrote its row. Three faults keep that layout from hand-off:
 
-**The final top of run 046 breaks a rule of the kit.** Its `clk` pin on
-M7 is 64 nm wide, twice the minimum width, which rule M7.W.3 forbids; the
-fault lies at (495.504, 0.600) um, in none of the windows that the whole
-`signoff run` of run 047 gave its DRC deck. The floorplan now draws the
-pin 32 nm wide (commit 1de4108), and `scripts/metal_rules.py`, which
-reads the whole die, finds the 64 nm pin on the floorplan of the earlier
-flow and nothing on the current one. Run 048 laid both levels out again
-from an empty build folder with the current flow (final top at the
-flow's own SS setup +15.4 ps, FF hold +11.7 ps); its final top GDS has
-no width multiple, but the whole `signoff run` and the own checks on
-the sign-off netlists have not run on it, so the sign-off figures below
-are of the layout of run 046.
+- Port budgets read flat: the own check of flat timing (`check-flat`)
+  misses the budget of the `viol_data` outputs by 8.7 ps (setup at SS)
+  and of `trace_data` by 15.9 ps (hold at FF), where the top's own
+  session meets them (run 047).
+- Its `clk` pin on M7 is 64 nm wide, twice the minimum width, which
+  rule M7.W.3 forbids, at (495.504, 0.600) um, in none of the 673
+  windows that the DRC deck read in that run.
+- Gaps at short edges on M2 and M3: laid out with the same router
+  rules, run 048's final GDS has 488 in the partition and 3,953 in the
+  top with its eight copies (`metal_rules.py` as it stood at 743faea).
+
+The flow of this commit holds a mend of each, unchanged since 07d626f:
+the router keeps a line-end rule on M2 and M3, the top's repair stages
+time the port budgets against the tighter of the top's and the flat
+session's reference and balance the partitions' mean latency on the
+routes, and the floorplan draws the `clk` pin 32 nm wide. Run 052 lays
+both levels out with it from an empty build folder. The partition's whole `signoff
+run` ends SIGNOFF OPEN on the `two_stores` items only, and
+`check-metal-bank` finds no marker on its final GDS. The top of run 052
+reached its final database and GDS: the flow's own report gives setup
++11.0 ps at SS and hold +12.1 ps at FF with the port budgets timed
+against both references, clock insertion at most 545.4 ps and skew 85.3
+ps at SS across both levels, and `check-metal-top` finds no marker on
+its final GDS. Its whole `signoff run`, `check-flat` and the other own
+checks on the sign-off netlists have not run on it, and `signoff run --only drc --seed 8` had not
+finished on it when this commit was written, so the
+three faults stay open. The last finished layout of both levels is run
+050's, built from 07d626f; the last signed-off one is run 046's, built
+at 6ad906f.
 
 ## Targets and results
 
 The figures below come from the runs named in the table; runs/ holds the
-table of runs and their records. The partition figures are from run 111
-(flow of 91550be, RTL of 97c96fd), recorded by run 112. The top's sign-off
+table of runs and their records. The partition figures are from run 052
+(RTL of 97c96fd): the final database that `make -j 2 bank-views
+top-final` built from a checkout of 07d626f, and its whole `signoff run`
+from a checkout of aeeb71f. The top's sign-off
 figures of run 043 come from a whole `signoff run` from a checkout of
 f4d9cf8 (RTL of fedb50e), and its worst paths are in runs/043_paths.txt.
 The top's figures of run 045 come from the final database that `make
@@ -84,21 +92,21 @@ views are estimates.
 | Lookup rate | at least 2.0 per cycle | 2.000 | bench `workload`, e8142ab |
 | Hit latency | at most 9 cycles | 8 in `workload`; worst qualifying hit 9 over all runs | bench, e8142ab |
 | Two stores per bundle | 2.0 lookups per cycle | 1.000, open | bench `two_stores`, run 201 |
-| clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +30.6 ps routed, extracted parasitics | run 111 |
-| clk, top | as above | +13.3 ps at SS in both modes (`signoff`, runs 046 and 047); between registers +14.9 ps at SS in flat timing across the hierarchy, and -8.7 ps at the `viol_data` outputs against the port budget when the mean clock arrival is read flat (`flat_sta.py`, run 047), open; run 045: +16.9 ps; +14.7 ps at SS (`signoff`, run 043; run 042: -1.3 ps on one path); +12.6 ps at SS in flat timing across the hierarchy (`flat_sta.py`, run 043) | runs 042, 043, 046, 047 |
-| Hold at SS and FF | no violation | partition +6.5 ps at FF; top +6.6 ps at FF in both modes (`signoff`, runs 046 and 047); between registers and macros +6.5 ps at FF in flat timing, and -15.9 ps from `trace_data` into `u_intake` against the port budget read flat (`flat_sta.py`, run 047), open; run 045: +7.4 ps; +7.6 ps at FF, +22.8 ps at TT, +35.8 ps at SS in both modes (`signoff`, run 043; run 037: -24.8 ps at FF); +1.8 ps at FF, +16.7 ps at TT, +33.2 ps at SS in flat timing (`flat_sta.py`, run 043) | runs 111, 043, 046, 047 |
-| Slew | Liberty's limit (0.32 ns) | partition clean; top 3 pins over at SS, 2 at TT, 2 at FF in both modes, worst 0.407 ns, after the slew stage and its route (`signoff --only slack,electrical`, run 046), open; run 045: 32, 27 and 29; run 043: 66 at SS, 41 at TT, 56 at FF; run 042: 109 at SS; run 038: 1,389 at SS | runs 111, 038, 042, 043, 045, 046 |
-| Insertion delay | at most 595 ps | partition 165.8 to 210.8 ps at SS from its pin; top 531.9 ps at SS, 435.6 ps at TT, 385.4 ps at FF at the top's registers and partition pins (flow, run 046); 531.9 ps at SS, 435.6 ps at TT, 385.4 ps at FF over 35,542 sinks, partitions included (`flat_sta.py`, run 047) | runs 111, 046, 047 |
-| Skew | at most 100 ps | partition 45.0 ps at SS; top 81.8 ps at SS, 80.3 ps at TT, 79.5 ps at FF to the top's registers and partition pins (flow, run 046); 81.0 ps at SS, 79.8 ps at TT, 79.1 ps at FF across the hierarchy (`flat_sta.py`, run 047) | runs 111, 046, 047 |
-| SLVT share | at most 32% of cells | partition 24.2% routed; top 24.8% of its own 138,949 cells; 24.5% of 320,445 cells with eight partition copies (`vt_share.py`) | runs 111, 046 |
-| Partition utilization | 53% | 53.0% (`check_top_floorplan.py`) | runs 111, 046 |
+| clk, partition | 1.25 ns at SS, OCV 5%, 40 ps uncertainty | WNS +30.7 ps at SS routed, extracted parasitics (`signoff`) | run 052 |
+| clk, top | as above | +13.3 ps at SS in both modes (`signoff`, runs 046 and 047); run 052, not signed off: +11.0 ps at SS by the flow's report, port budgets against both references; between registers +14.9 ps at SS in flat timing across the hierarchy, and -8.7 ps at the `viol_data` outputs against the port budget when the mean clock arrival is read flat (`flat_sta.py`, run 047), open; run 045: +16.9 ps; +14.7 ps at SS (`signoff`, run 043; run 042: -1.3 ps on one path); +12.6 ps at SS in flat timing across the hierarchy (`flat_sta.py`, run 043) | runs 042, 043, 046, 047 |
+| Hold at SS and FF | no violation | partition +6.0 ps at FF (`signoff`, run 052); top +6.6 ps at FF in both modes (`signoff`, runs 046 and 047); run 052, not signed off: +12.1 ps at FF by the flow's report; between registers and macros +6.5 ps at FF in flat timing, and -15.9 ps from `trace_data` into `u_intake` against the port budget read flat (`flat_sta.py`, run 047), open; run 045: +7.4 ps; +7.6 ps at FF, +22.8 ps at TT, +35.8 ps at SS in both modes (`signoff`, run 043; run 037: -24.8 ps at FF); +1.8 ps at FF, +16.7 ps at TT, +33.2 ps at SS in flat timing (`flat_sta.py`, run 043) | runs 052, 043, 046, 047 |
+| Slew | Liberty's limit (0.32 ns) | partition clean (run 052); top 3 pins over at SS, 2 at TT, 2 at FF in both modes, worst 0.407 ns, after the slew stage and its route (`signoff --only slack,electrical`, run 046), open; run 045: 32, 27 and 29; run 043: 66 at SS, 41 at TT, 56 at FF; run 042: 109 at SS; run 038: 1,389 at SS | runs 052, 038, 042, 043, 045, 046 |
+| Insertion delay | at most 595 ps | partition 165.4 to 210.7 ps at SS from its pin (flow, run 052); top 531.9 ps at SS, 435.6 ps at TT, 385.4 ps at FF at the top's registers and partition pins (flow, run 046); 531.9 ps at SS, 435.6 ps at TT, 385.4 ps at FF over 35,542 sinks, partitions included (`flat_sta.py`, run 047); run 052: at most 545.4 ps at SS over every sink of both levels, each partition's from its pin by its timing view's latest clock path (flow) | runs 052, 046, 047 |
+| Skew | at most 100 ps | partition 45.3 ps at SS (flow, run 052); top 81.8 ps at SS, 80.3 ps at TT, 79.5 ps at FF to the top's registers and partition pins (flow, run 046); 81.0 ps at SS, 79.8 ps at TT, 79.1 ps at FF across the hierarchy (`flat_sta.py`, run 047); run 052: 85.3 ps at SS, 70.7 ps at TT, 67.1 ps at FF (flow) | runs 052, 046, 047 |
+| SLVT share | at most 32% of cells | partition 24.2% routed (run 052); top 24.8% of its own 138,949 cells; 24.5% of 320,445 cells with eight partition copies (`vt_share.py`) | runs 052, 046 |
+| Partition utilization | 53% | 53.0% (`signoff`, run 052; `check_top_floorplan.py`, run 046) | runs 052, 046 |
 | Top channels | at most 12 um | 10.31 um (`check_top_floorplan.py` on the final database) | run 046 |
 | Top outline | 2:1 | ratio 2.000, 815.40 x 407.70 um, spine 119.88 um (`check_top_floorplan.py`) | run 046 |
 | Routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed on M2-M6, `signoff`'s routing check clean; top on M2-M7 (2.19 m of wire, 1,746,195 vias): `signoff`'s routing check ran to its end with 0 rule violations, no open in 140,304 signal nets and no short; the 182 markers of its 17 um tiles and the 50 of its 21.3 um tiles, none at both, each judged false on the merged metal (`route_markers.py`); the flow's own router ended each of its routes with no marker (`check-router`) | runs 047, 046 |
-| Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26%; top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038); run 047: 1.71% on VSS and 1.41% on VDD with 549.8 mW, each partition copy at the 64.77 mW of its own run (second whole run; the first, started before the partition's run existed, counted none of it: 0.29% with 31.7 mW) | runs 111, 039, 047 |
-| DRC, LVS | no class beyond a stock block's | partition clean; top drc and lvs pass in the whole `signoff` run of run 047 (the deck on 673 of 3,362 windows; 647,304 markers in 19 rules that stock blocks break too, which sign-off does not judge; no open in 140,306 nets, no short), but the GDS of run 046 breaks M7.W.3 at the 64 nm `clk` pin outside those windows, open until sign-off judges the top of run 048, whose 32 nm pin breaks no width rule (`metal_rules.py`); run 038: M9.W.5 at 206 bump pads, removed by the final stage since run 039 | runs 111, 039, 047, 048 |
-| Width multiples and gaps at short edges | none (ASAP7 rules W.3 of M4 to M7; S.1 to S.6 of M2 and M3; S.1 to S.3 of M8 and M9) | both floorplans after their supply grids clean, the top's of the earlier flow with M7.W.3 at the `clk` pin (`metal_rules.py`, CI); top final GDS of run 048: 3,953 markers, 3,904 of them in the eight partition copies, open; partition final GDS: 488 markers, open: M3.S.2 482 (worst 21 nm from a 34 nm end of a supply via pad to a wire), M2.S.2 2 (18 nm), M2.S.4 2 (8 nm between line ends on one track), M2.S.6 2 (19.75 nm); no width multiple | run 048 |
-| Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 111 |
+| Static IR drop | at most 2.5% (0.7% partition, 1.8% top) | partition 0.26% (`signoff`, run 052); top 1.71% on VSS and 1.41% on VDD with 549.6 mW, 518.1 mW of it in the partitions (`signoff`, run 039, without the M9 bump pads; 1.67% with them in run 038); run 047: 1.71% on VSS and 1.41% on VDD with 549.8 mW, each partition copy at the 64.77 mW of its own run (second whole run; the first, started before the partition's run existed, counted none of it: 0.29% with 31.7 mW) | runs 052, 039, 047 |
+| DRC, LVS | no class beyond a stock block's | partition clean (`signoff`, run 052; 12,075 markers in rules that stock blocks break, which sign-off does not judge); top drc and lvs pass in the whole `signoff` run of run 047 (the deck on 673 of 3,362 windows; 647,304 markers in rules that stock blocks break; no open in 140,306 nets, no short), but the GDS of run 046 breaks M7.W.3 at its 64 nm `clk` pin outside those windows, open; the top of run 052, with a 32 nm pin, has no width multiple by `metal_rules.py` and has not been judged by sign-off's DRC | runs 052, 047 |
+| Width multiples and gaps at short edges | none (ASAP7 rules W.3 of M4 to M7; S.1 to S.6 of M2 and M3; S.1 to S.3 of M8 and M9) | both floorplans after their supply grids clean (`metal_rules.py`, CI); partition final GDS clean (run 052); top final GDS of run 052 clean, eight partition copies included (`metal_rules.py`); run 048's layout, with the router rules of the signed-off one: 488 markers in the partition and 3,953 in the top (`metal_rules.py` as it stood at 743faea), open until a top without them is signed off | runs 052, 048 |
+| Partition cells | 21,000 planned, limit 42,000 | 21,452 in synthesis at WB_DEPTH 6 | run 052 |
 | Top cells | 17,000 planned, limit 34,000 | 112,104 in synthesis; 99,544 without buffers and ties as `signoff` counts them, open | run 047 |
 | Coverage | 90% of lines and branches | 99.6% and 99.3% (run without `two_stores`), open | bench, e8142ab (run 046) |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (run without `two_stores`), open | bench, e8142ab (run 046) |
@@ -123,18 +131,17 @@ Closed at this commit:
 - Self-checking testbench of twelve runs; eleven pass.
 - Constraints by mode for both levels; the early sign-off checks pass on the
   placed partition and on the synthesized top (RTL of e8142ab, run 046).
-- Partition flow to GDS and its full `signoff run`, recorded in
-  runs/signoff.csv and judged again on the current RTL files (run 114). It
-  fails only on the items that `two_stores` holds open (bench, coverage,
-  mutants, gate-level runs). Rebuilt from a clean checkout of 275eda8
-  (run 045) and from an empty build folder (run 046), it gives the same
-  figures, and its `signoff run` on the GDS of run 046 passes 24 checks,
-  record and routing included, with only those four open (run 047).
+- Partition flow to GDS and its whole `signoff run`, recorded in
+  runs/signoff.csv. On the layout of run 052 it passes 24 checks, record,
+  routing and drc among them, with only the four items that `two_stores`
+  holds open (bench, coverage, mutants, gate-level runs);
+  `check-metal-bank` and the partition's scan shift pass on it.
 - The partition's placed timing within the goal of -62 ps at SS.
 - Width multiples (W.3 of M4 to M7) and gaps at short edges (M2, M3, M8,
   M9) on the whole die by `scripts/metal_rules.py`: in CI on both levels'
-  floorplans after their supply grids, which pass (run 048), and in
-  `make check-own` on both final GDS files.
+  floorplans after their supply grids, which pass, and in `make
+  check-own` on both final GDS files, which pass on the layout of run
+  050.
 
 Reached on the top of the RTL of e8142ab (runs 046 and 047):
 - Placement within the goal of -62 ps at SS (-2.6 ps, two failing
@@ -178,40 +185,54 @@ under keys without a colon for the project's own checks:
   Its second whole run, with `--record` on the same database, wrote the
   row and ends SIGNOFF OPEN; the top's record is judged only by a later whole
   run against that row.
-- Flat timing (`check-flat`) fails on port paths: -8.7 ps at SS at the
-  `viol_data` outputs and -15.9 ps at FF from `trace_data` into
-  `u_intake` (run 047). The top's SDC takes the port budgets from the
-  register nearest the mean clock arrival; read flat, with the 23,616
-  clock sinks of the partitions, that register is clocked 22 ps earlier
-  at SS than in sign-off's session, where the partitions are timing
-  views and the same ports pass. Which reference the chip takes is open.
-  Between registers the flat session's worst setup is +14.9 ps at SS and
-  its worst hold +6.5 ps at FF.
+- Flat timing (`check-flat`) fails on port paths of the signed-off top
+  of run 046: -8.7 ps at SS at the `viol_data` outputs and -15.9 ps at
+  FF from `trace_data` into `u_intake` (run 047). The top's SDC takes
+  the port budgets from the register nearest the mean clock arrival;
+  read flat, with the 23,616 clock sinks of the partitions, that
+  register is clocked 22 ps earlier at SS than in sign-off's session,
+  where the partitions are timing views and the same ports pass.
+  Between registers the flat session's worst setup is +14.9 ps at SS
+  and its worst hold +6.5 ps at FF. The flow's mend (Use) times the port budgets
+  against both references; on run 052's final top the flat mean of
+  every sink lies 4.6 ps after the top registers' mean at SS and 2.1 ps
+  before it at FF, and the budgets, 4.6 ps tighter than the SDC's, are
+  met at SS and FF by the flow's report. `check-flat` has not run on a
+  top of this flow.
 - Slew: on the final top of run 046, 3 pins at SS, 2 at TT and 2 at FF
   are over the limit, worst 0.407 ns at the input of a long-wire buffer
   (run 045: 32, 27 and 29); the pending row gives them. The slew stage
   repairs at a 40% margin on the swap stage's extraction and left none
   over on its estimates; a repair that reads the routed extraction is
-  not written.
-- Gaps at short edges (`check-metal-bank`, `check-metal-top`): the
-  partition's final GDS has 488 places where two facing edges of M2 or
-  M3 are closer than the ASAP7 design rule manual asks for their
-  lengths, and the top's final GDS 3,953, 3,904 of them in the eight
-  partition copies and 49 in the top's own M2 wiring (run 048). In the
-  partition 482 are on M3, where a wire passes 21 nm from the
-  34 nm end of a pad of the supply grid's via stack from M2 to M5 (25 nm
-  asked); 6 are on M2: two pairs of line ends 8 nm apart on one track,
-  two 28 nm ends 18 nm from a long side, and two pairs of corners 19.75
-  nm apart. The
-  router keeps the technology LEF's values (18 nm, with end-of-line
-  rules only for ends under 25 nm), and sign-off's DRC counts these
-  rules among those that stock blocks break and does not judge them. No
-  repair is written; it needs either supply-grid pads whose edges are
-  all over 36 nm or the manual's values in the router's rules, and both
-  levels laid out again.
-- The top of run 048 (current flow, 32 nm `clk` pin) has not had its
-  whole `signoff run`, the DRC draw that reads the pin's window
-  (`--seed 8`) or the own checks on sign-off netlists.
+  not written. On run 052's final top the flow counts 4 pins over the
+  limit.
+- Gaps at short edges (`check-metal-bank`, `check-metal-top`): where
+  two facing edges of M2 or M3 are closer than the ASAP7 design rule
+  manual asks for their lengths. Sign-off's DRC does not report them:
+  the kit's deck, as the flow ships it, runs these rules through filters
+  that drop their errors (S.2 drops every error that touches an edge of
+  36 nm or more, which is every S.2 error, and S.1, S.4, S.5 and S.6
+  drop the errors next to longer edges). The technology LEF gives the
+  router 18 nm, with end-of-line rules only for ends under 25 nm, and
+  run 048's layout had 488 gaps in the partition and 3,953 in the top;
+  in the partition 482 lay on M3, where a wire passed 21 nm from the 34
+  nm end of a pad of the supply grid's via stack from M2 to M5 (25 nm
+  asked). The flow's platform copy of the technology LEF adds a
+  line-end rule on M2 and M3 for the router: an end shorter than 37 nm
+  keeps 27 nm to an edge in front of it and 31 nm to another end. The
+  partition of run 052, laid out with it, has none. On the final GDS of
+  run 052's top, eight partition copies included, `check-metal-top`
+  finds none, and no width multiple.
+- Width multiple at the `clk` pin: the top of run 046, which sign-off
+  judged, draws the pin 64 nm wide on M7 and breaks M7.W.3 at (495.504,
+  0.600) um, outside the 673 windows that its DRC deck read (run 047);
+  `signoff run --only drc --seed 8` draws a window over that place. The
+  top of run 052 draws the pin 32 nm wide; its final GDS has
+  no width multiple by `metal_rules.py`, and sign-off's DRC with
+  `--seed 8` had not finished on it when this commit was written.
+- The top of run 052 has not been judged by its whole `signoff run`,
+  `check-flat` or the own checks on sign-off netlists, so none of the
+  three faults above is closed on it.
 - The routing markers' judgement is the project's own reading of five
   LEF rules (spacing, end-of-line spacing, end-of-line keep-out, corner
   spacing, minimum width) on merged metal, in their strictest form
@@ -229,13 +250,15 @@ under keys without a colon for the project's own checks:
 - The top is far over its planned size (specification, section 12).
 - The partition's recorded run is SIGNOFF OPEN on the two_stores items,
   which keeps the top's `levels` check open.
-- Partition hold at FF is +6.5 ps alone and +6.5 ps in flat timing
-  across the hierarchy (run 047, into the SRAM `u_data_w2_lo` of each
-  copy), which leaves almost no margin for a later change of the
-  partition or its views.
-- `make signoff` has not been run through from a clean checkout. Run
-  046 built both levels to GDS from an empty build folder, and run 047
-  ran both levels' whole `signoff run` and the own checks on that build.
+- Partition hold at FF is +6.0 ps alone (run 052, into the SRAM
+  `u_data_w2_lo`; +6.5 ps on run 046's layout alone and in flat timing
+  across the hierarchy, run 047), which leaves almost no margin for a
+  later change of the partition or its views.
+- `make signoff` has not been run through. Run 046 built both levels to
+  GDS from an empty build folder, and run 047 ran both levels' whole
+  `signoff run` and the own checks on that build; run
+  050 built the partition from an empty build folder and ran its whole
+  `signoff run`, and built the top to its final GDS.
 
 ## Use
 
@@ -250,8 +273,8 @@ on both levels, the top's floorplan through its supply grid, and
 `scripts/metal_rules.py` on both levels' databases after their supply
 grids and on its failing case (`check-metal-plan`, `check-metal-fail`). CI calls it as `make -j 4 ci`, so the top's synthesis, which
 reads views of the partition written once its pins and grid are placed, runs
-beside the partition's placement. It took 11 minutes 29 seconds on a
-clean checkout of commit 96ba70b, with an empty HOME, at low priority
+beside the partition's placement. It took 12 minutes 51 seconds on a
+clean checkout of commit aeeb71f, with an empty HOME, at low priority
 beside the top's build on the same machine. Mutants are not in CI, because
 their check refuses while `two_stores` fails and a run takes about 30
 minutes.
@@ -262,24 +285,32 @@ fails. It takes hours and runs outside CI. Under `make -j 2 signoff` the
 top's synthesis and placement run beside the partition's clock tree and
 routing. The top's detailed router runs
 alone at 12 threads and needs about 43 GB; it reached its own end, with no
-marker, after five passes in 2 hours 26 minutes (run 037).
+marker, after eight passes in 1 h 13 min (run 052).
 `TOP_DRT_ITERATIONS=N` caps it after pass N (counted from 0), as runs 035
 and 036 did with one pass. After the router, the top's trim stage swaps
 threshold flavours only, which keeps every route, to narrow the clock skew
 and repair setup. The repair stage with new cells (`top-10_eco`) then
-repairs slew, hold and setup on the extracted routes and removes every
-wire, and its router (`top-10_eco_route`) routes the whole top again from
-the guides, in 187 minutes alone at 12 threads (run 042). The swap stage
+puts BUFx4 delay stages in front of the partition tree's root where the
+partitions' sinks, at their mean latency from each partition's view
+stage, come earlier than the top's registers on the routes (at most
+four, within 95 ps of skew), repairs slew, hold and setup on the
+extracted routes and removes every wire, and its router (`top-10_eco_route`) routes the whole top again from
+the guides, in 1 h 14 min, six passes, at 12 threads (run 052). The swap stage
 (`top-10_swap`) then moves the drivers of nets over the slew limit and the
-cells of paths near the setup limit to SLVT on those routes, in about 15
-minutes. The slew stage (`top-10_slew_pre`) buffers the nets still over
+cells of paths near the setup limit to SLVT on those routes, in 8 minutes (run 052). The slew stage (`top-10_slew_pre`) buffers the nets still over
 the slew limit and removes only their wires, and its router
-(`top-10_slew_route`) routes them again among the kept wires, in 97
-minutes (run 045). From a clean checkout the top's synthesis, placement,
-tree and global route take about 70 minutes, and `top-final` about 9
-hours more at these thread counts (run 045).
-On the machine of run 046, `make -j 2 bank-views top-final` from an empty
-build folder took 5 h 10 min at the same thread counts.
+(`top-10_slew_route`) routes them again among the kept wires, in 41 minutes at 12 threads
+(run 052). From an empty build folder,
+`make -j 2 bank-views top-final` took 5 h 0 min at these thread counts
+(run 052); the partition's 33 minutes ran beside the top's synthesis
+and placement.
+The tree, trim, repair, swap and final stages read the SDC in two
+parts (flow/mtu_top/port_reference.tcl): the clocks, loads and derates
+with the database, and the port budgets once the parasitics are read,
+timed against the top register nearest the earlier of two means, that
+of the top's registers and that over every sink of both levels, with
+input setup and output hold tightened by the two means' distance. The
+sign-off SDC is not changed.
 `scripts/path_excerpts.py` writes the worst setup and hold path of each mode
 and corner from a sign-off run's timing reports (runs/043_paths.txt). Other targets: `make model`
 (Murphi models, outside CI), `make bank-final`, `make views`, `make
